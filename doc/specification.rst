@@ -1,0 +1,356 @@
+Zinnia-VRF specification
+========================
+
+Zinnia-VRF is the despreading vector register file of a multi-RAT base-station baseband processor.
+It holds chip samples in eight single-port SRAM banks and despreads them with four engines placed next to the banks,
+following the bank-local computation and register indirection of the reference paper on processor-in-regfile despreading
+for multi-sector HSUPA (sections 4.1 and 4.2).
+It is built as one flat ASAP7 hard macro, ``zinnia_vrf``, that closes at 1.0 GHz at the SS corner (0.63 V, 100 C).
+Eight copies sit on the baseband die, one beside each DSP core.
+
+The ports, the op encodings, the register map and the cycle-level rules seen at the ports are given in the
+interface document (Zinnia-VRF interface). This document gives the design behind them and derives its sizes and margins.
+
+Data flow
+---------
+
+The DSP core sends decoded ops on a 64-bit valid/ready port.
+Chip samples arrive on a 256-bit AXI4-Stream port and the sample writer stores them in the banks.
+Each engine reads one bank of its own bank pair per cycle and accumulates sixteen chips, so the four engines take
+64 chip correlations per cycle.
+Results leave on a second 256-bit AXI4-Stream port, or are written back into the banks and later gathered.
+Configuration and status are on AXI4-Lite in their own clock domain.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - Op port
+     - ``zvrf_op_port``
+     - Two-entry skid buffer whose head is the edge-0 register, so that ``op_ready`` is a flop output
+   * - Issue
+     - ``zvrf_issue``
+     - Decode, stage valid bits, the wait for a filled half
+   * - Map registers
+     - ``zvrf_map_regs``
+     - 16 maps of eight 9-bit pointers, three read ports and one write port
+   * - Stall control
+     - ``zvrf_stall``
+     - Bank-conflict and FIFO-full compare, one copy of the flag registers for each region
+   * - Tile (x4)
+     - ``zvrf_tile``
+     - One engine, its two banks, its address adders and its copies of the op and code word
+   * - Bank (x8)
+     - ``zvrf_bank``
+     - SRAM wrapper, port multiplexer, read hold register, 32-bit element select
+   * - SRAM wrapper
+     - ``zvrf_sram_64x256``
+     - One ``fakeram7_64x256``, with chip enable held low in scan shift
+   * - Engine (x4)
+     - ``zvrf_engine``
+     - Eight lanes, code-chip distribution, result register
+   * - Lane
+     - ``zvrf_lane``
+     - Code multiply, chip-pair sum, 20-bit I and Q accumulators
+   * - Rounding
+     - ``zvrf_round``
+     - Shift of 0 to 4, round half up, saturate to 16 bits
+   * - Gather
+     - ``zvrf_gather``
+     - One 32-bit element from each bank into a 256-bit word
+   * - Sample writer
+     - ``zvrf_sample_in``
+     - AXI4-Stream slave, two-beat buffer, write pointer, filled and released bits
+   * - Write-back
+     - ``zvrf_writeback``
+     - Bank writes of dumped results and gathered words
+   * - Symbol output
+     - ``zvrf_symbol_out``
+     - 8-word FIFO and the AXI4-Stream master
+   * - Configuration
+     - ``zvrf_cfg``
+     - AXI4-Lite slave and registers on ``cfg_clk``
+   * - Clock gate
+     - ``zvrf_clock_gate``
+     - ASAP7 integrated clock gate with its test enable on ``scan_en``
+   * - Reset
+     - ``zvrf_reset``
+     - Registered, replicated synchronous reset of one domain
+
+Eight lanes are built in each engine (parameter ``LANES``).
+The block requirements accept 4 to 8 lanes after trial synthesis, with throughput in proportion.
+Only eight reach the goal of 64 chip correlations per cycle, which fixes the choice, and the cell count follows from it.
+
+Ops and addressing
+------------------
+
+A despread op reads one word in the even or the odd bank of each pair, so all four engines work on one half at a time.
+Every engine receives the same op and the same 32-bit code word in the same cycle.
+The sixteen code chips of the op are applied position by position: lane ``l`` multiplies chips ``2l`` and ``2l+1``
+by code chips ``2l`` and ``2l+1``, adds the two products and accumulates them.
+The multiply by a code chip of +1 or -1 on each part is an exchange and negation of I and Q, so the lanes have adders and no multipliers.
+
+Register indirection follows the reference paper: an operand names a pointer in a map register, bank 0 takes the pointer,
+and banks 1 to 7 add offsets that a second map register holds for them.
+One op uses up to three maps (source, offset and destination), so the map file has three read ports.
+A despread op can advance its source pointer by one row, so back-to-back ops walk through the samples with no map op between them.
+
+A gather reads one 32-bit element in each of the eight banks, at the address that the same rule gives, and sends the
+assembled word to the symbol stream or to one bank. This turns despread results spread over the banks into one vector.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Work in the cycle before it
+   * - 0
+     - Op port head
+     - Handshake
+   * - 1
+     - R1: decoded op and the three map values
+     - Decode, three 16-to-1 map reads, post-increment and map write
+   * - 2
+     - R2: per-bank address, chip enable and write enable, in each tile
+     - Transport to the tiles, seven 9-bit adds, conflict compare
+   * - 3
+     - SRAM
+     - Address capture and read
+   * - 4
+     - R3: engine sample register
+     - Read data through the bank wrapper
+   * - 5
+     - R4: lane pair sums
+     - Code multiply and pair sum
+   * - 6
+     - Accumulators
+     - 20-bit add
+   * - 7
+     - R5: result register
+     - Shift, round and saturate
+   * - 8
+     - Symbol FIFO, write-back
+     - Push of stream words, bank write of results
+
+An op reaches its accumulator six cycles after it is issued. The block requirements allow seven, and the DSP core's
+issue model relies on a fixed value, so the spare cycle is kept for the R1 cycle rather than used for another stage.
+The accumulate uses a parallel-prefix adder, because a ripple adder of 20 bits takes about 0.97 ns at SS.
+
+The 64-bit op leaves R1 in the west column and reaches the four tiles in one cycle.
+Each tile registers its own copy in R2, so this transport is the only long wire of the op path and has a full cycle.
+
+Stalls
+------
+
+The bank ports are shared by the op pipeline and two writers, the sample writer and the write-back.
+Both writers know their bank one cycle before they drive it.
+In the cycle two edges before a read, the stall control compares the banks of the op with the banks that the writers
+will write at that edge. A match sets the registered stall flags, and in the next cycle every pipeline register,
+accumulator, map write and clock-gate enable holds while the writer uses the bank.
+The flag also masks the chip enable of the held op in every bank, so that a held op never reads twice.
+In the stall cycle the held op is compared again, and every writer yields to it, so an op is held at most once for a bank conflict.
+The writers and the output side of the symbol FIFO do not hold during a stall, because they are queues that must drain.
+
+The flags are computed from bank masks and counts, a few bits in all.
+Each region (issue column, each tile, gather and output) has its own copy of the compare logic and of the flag registers,
+so that no flop drives the whole macro, and the copies are kept apart through synthesis.
+Most enables are clock-gate enables, so the stall reaches a few hundred gates rather than every flop.
+The enable check at each clock gate is the critical path of the stall and is timed like any other path.
+
+Each bank wrapper has a read hold register.
+The SRAM drives ``rd_out`` only in the cycle after a read, so a word that R3 does not take because of a stall is kept
+in the hold register until R3 takes it. A stall of any length neither loses nor repeats a word in flight.
+
+Symbol FIFO
+-----------
+
+The FIFO is checked at its push side. The stall flag is set when the occupancy, with no pop assumed, plus the words in
+the result register, plus the words of the op in the accumulator stage, exceeds the depth.
+The FIFO keeps draining during the stall, so the check cannot deadlock.
+The depth of 8 words lets two back-to-back dumps of four words each enter with no stall while the stream is ready.
+Gathered words enter at the same stage as dumps, so words leave in op order.
+
+Sample halves
+-------------
+
+The sample writer fills one half (four banks of 64 rows, 256 beats) while the engines despread the other.
+Each half has a filled bit, set when its last beat is written, and a released bit, set by the read of the last op
+that uses it. The writer does not take a beat for a half that is not released, and an op with ``wait_next`` keeps the
+next op out of the op port until the named half is filled. Because ``op_ready`` is a flop output, the flag is carried
+by the op before the one that needs the half. This is flow control at the port and not a stall.
+The released bit is set at the releasing op's read, after any stall, so the writer can never overwrite a row that is still to be read.
+
+With fresh samples at one beat per cycle the engines can take 64 chip correlations per cycle only when each sample is
+despread by at least five codes. A half takes 256 beats to fill, and four codes take 256 op cycles, which leaves no
+cycle for the hand-over. Five codes take 320 op cycles and cover the fill and the hand-over.
+At spreading factor 256, a lane's 256 chips fill both banks of its pair, so such symbols are despread from preloaded
+samples across both halves.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Use
+   * - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - Everything except AXI4-Lite
+   * - ``cfg_clk``
+     - 2.0 ns
+     - 10 ns
+     - AXI4-Lite and the configuration registers
+
+``cfg_clk`` comes from the chip clock controller and is synchronous to ``core_clk`` with rising edges aligned.
+Paths between the clocks are timed as single-cycle paths of 1.0 ns, with no synchronizer.
+Every signal that crosses is a level held for at least one ``cfg_clk`` period: configuration values, status values,
+each domain's reset state and command toggles. No pulse crosses.
+A command is a toggle that the core side compares with its own copy. While either reset is asserted, the core copy
+follows the toggle without acting on it, so a reset of either domain never replays a command.
+The clock trees of the two clocks are balanced against each other at the registers that cross.
+
+``core_rst_n`` and ``cfg_rst_n`` are synchronous and active low. Each is registered at its port and distributed through
+replicated reset registers. Every ready and valid output is gated with the earliest registered copy of its reset,
+so that no transfer is accepted at the edge where the logic behind it is cleared.
+A reset of one domain alone leaves the other running, with the outcomes given in the interface document.
+
+Modes and scan
+--------------
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` is 1.
+Scan flops replace every flop after the floorplan, since the ASAP7 scan flop has an inverted output only and no
+asynchronous reset. There are 16 chains, each in one clock domain, stitched by placement.
+The clock gates take ``scan_en`` on their test enable, and the SRAM wrapper holds chip enable low while ``scan_en`` is 1,
+so that shifting never writes a bank.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.4 to 1.
+Its area comes from the first synthesis at 56% utilization, counting standard cells, taps and SRAMs over the core,
+with every flop counted as the scan flop that replaces it.
+The plan's estimate is about 8,500 um2 of cells, 950 um2 more for scan flops, 190 um2 of taps and 12,450 um2 of SRAM
+(8 x 33.25 x 46.8 um), which gives a core of about 235 x 168 um. The flow derives the outline from the synthesized
+netlist in the same way and prints the derivation.
+
+The SRAMs stand in two rows of four, flush with the north and south core edges.
+Tiles 0 and 1 (banks 0 to 3) are in the north row, tiles 2 and 3 (banks 4 to 7) in the south row.
+SRAM pins are all on one 46.8 um edge, so the even bank of each pair is mirrored (MY) and the odd bank is not (R0),
+and both pin edges face a vertical channel of about 25 um between them. The engine of the pair sits in that channel
+and in the part of the middle band next to it. Banks 1 and 2, and banks 5 and 6, stand back to back.
+
+The middle band, 168 - 2 x 46.8 = 74.4 um high, carries the op and code-word trunk and the sample bus from west to east,
+the result bus toward the east, and the gather unit at its centre. The west column holds the op port, issue,
+map registers, stall control and sample writer, with the configuration block in its south-west corner.
+The symbol FIFO fills the east column.
+
+Each SRAM has 521 signal pins (256 read data, 256 write data, 6 address, write enable, chip enable and clock),
+so the mouth of a tile channel carries about 1,040 wires. The channel of 25 um has 694 M3, 520 M5 and 390 M7 tracks,
+of which M3 is largely taken by the cells' own wiring, so the wiring that leaves the channel is planned over the
+SRAMs on M5 to M7 from the start. This is one of the three budgets watched from the first placement.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - West
+     - ``op_*``, ``smp_*``
+   * - East
+     - ``sym_*``
+   * - South
+     - ``axil_*``, ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``, ``scan_*``
+
+Power grid and layers
+---------------------
+
+Signals use M1 to M7. The grid has the platform's M1 and M2 rails, sparse M5 and M6 straps, and the main mesh on M8 and M9,
+with the block's supply pins on M9. Each SRAM gets M5 straps over its M4 supply pins.
+The static IR drop limit is 3% of the supply on each of VDD and VSS (19 mV at 0.63 V), with 3.5 mW for each SRAM.
+The SRAM Liberty is typical only, so its timing is derated by 10%, and every figure that rests on it is an estimate.
+
+Timing budgets
+--------------
+
+.. list-table:: Port budgets, each way, from the mean clock arrival at the port registers
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Budget
+   * - Op
+     - ``core_clk``
+     - 400 ps
+   * - Samples
+     - ``core_clk``
+     - 500 ps
+   * - Symbols
+     - ``core_clk``
+     - 450 ps
+   * - AXI4-Lite
+     - ``cfg_clk``
+     - 900 ps
+   * - Resets and scan
+     - own clock
+     - 40% of the period
+
+Every port is registered at its edge, so the block's own part of a port path is a few buffers.
+The exceptions are the ready inputs of the output channels (``sym_tready``, ``axil_bready``, ``axil_rready``),
+which drive the load enable of their output register directly: ``sym_tready`` has 1000 - 450 - 30 = 520 ps inside the block.
+Ports are driven by ``BUFx2_ASAP7_75t_R`` and loaded with 10 fF. Setup uncertainty is 30 ps and hold uncertainty 10 ps,
+with 5% on-chip variation on cells and nets.
+
+The SRAM inputs need 50 ps of hold at every corner. The SRAM clock pins are clocked ahead of the R2 registers by at
+least 60 ps at FF, which is about 110 ps at SS, and the short paths from R2 to the SRAM pins can afford that lead at SS.
+A lead set to 60 ps at SS would shrink to about 33 ps at FF, and each of the 2,100 SRAM inputs would need hold buffers.
+
+The R1 cycle (map reads, post-increment and map write) and the accumulate are the two other budgets watched from the
+first placement.
+
+Cells and threshold voltages
+----------------------------
+
+At eight lanes the plan counts about 55,000 placed cells: about 13,000 flops, 25,000 cells in the 32 lanes,
+10,000 in multiplexers, map reads and control, and about 5,000 hold buffers, clock buffers and repair cells.
+LVT is the main threshold voltage and gives the flops and clock buffers. SLVT is used on critical paths only,
+at most 32% of the cells.
+
+Verification
+------------
+
+A Python reference model (model/zvrf_model.py) gives the result of every op.
+The self-checking testbench (tb/) is written from this specification and the interface document, not from the RTL.
+Its runs are short, so that mutants and gate-level runs fit in CI.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+
+   * - Run
+     - Purpose
+   * - ``workload``
+     - Sustained despreading with streaming samples and five codes per half, and spreading factor 256 from preloaded samples; prints ``FIGURE correlations_per_cycle``
+   * - ``stalls``
+     - Random conflicts from both writers and symbol back-pressure; each stall cycle delays later results by exactly one cycle, and the latency matches in all engines
+   * - ``fifo``
+     - Dumps at spreading factors 2, 4 and 8 under random ``sym_tready``
+   * - ``halves``
+     - Sample gaps and back-pressure, filled and released bits, ``wait_next``, release at the actual read
+   * - ``gather``
+     - Gathers to the stream and to a bank, at the stated distance after a write
+   * - ``maps``
+     - Map ops, offsets, post-increment and pointer wrap
+   * - ``round``
+     - Shift, rounding, saturation and accumulator wrap, on vectors from the reference model
+   * - ``ready``
+     - Random ready on every output channel, and the register map
+   * - ``reset_core``, ``reset_cfg``
+     - Each reset alone in mid-traffic, with traffic at the reset edge and an access in the first cycle after it

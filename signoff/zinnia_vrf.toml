@@ -1,0 +1,25 @@
+include = "signoff/zinnia_vrf.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/zinnia_vrf/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/zinnia_vrf/base/6_final.odb"
+gds = "build/flow/results/asap7/zinnia_vrf/base/6_final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zinnia_vrf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zinnia_vrf_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace every flop after the floorplan and the chains are stitched by placement"
