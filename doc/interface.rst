@@ -348,9 +348,11 @@ With the FIFO empty and ``sym_tready`` held at 1, the words of a dump appear at 
 The op-to-symbol latency is therefore 9 cycles, plus one for each stall cycle and each word ahead in the FIFO.
 Words leave in op order. ``sym_tid`` is the tag of the op, and ``sym_tlast`` marks engine 3's word of a dump and every gathered word.
 
-A word written into a bank by op ``N`` (a dump or gather with ``to_bank``) is read by ops ``N+5`` and later.
-Ops ``N+1`` to ``N+4`` read the old word.
-The count is in ops, so it holds with any stalls and gaps between them.
+A word written into a bank by op ``N`` (a dump or gather with ``to_bank``) is read by every op that issues five or
+more pipeline steps after op ``N``, where a pipeline step is an edge that does not end a stall cycle.
+An op that issues one to four steps after op ``N`` reads the old word.
+With ops issued back to back, ops ``N+5`` and later read the new word and ops ``N+1`` to ``N+4`` the old one.
+Idle cycles between ops are steps, so with gaps an op fewer than five ops after ``N`` can read the new word.
 
 Stalls
 ------
@@ -460,6 +462,11 @@ An address that is not listed returns ``SLVERR`` (``2``) and reads as 0. Every o
 
 ``RESTART`` sets both halves to released and not filled, empties the writer's beat buffer, and moves the writer to beat 0 of half 0.
 ``STATUS`` fields are sampled from the core domain and can change between reads.
+The writer half and beat name the next beat to be accepted. The FIFO occupancy counts the 8 entries behind the output register.
+Bit 31 is 1 from the edge after ``S`` of ``core_clk`` until ``R+2``.
+``ILLEGAL_OP`` is set at edge ``I+1`` of a reserved opcode, which wins over a ``CLEAR_ERR`` at the same edge, and is cleared by a core reset.
+All twelve address bits are decoded, so an address that is not a multiple of 4 returns ``SLVERR``.
+Writes to ``ID`` and ``STATUS`` are ignored and return ``OKAY``.
 A ``CMD`` write reaches the core domain in at most two ``core_clk`` cycles.
 ``SMP_CFG`` should be written only while no beat is in flight.
 
@@ -483,6 +490,7 @@ A core reset alone empties the pipeline, the op port, the sample writer, the wri
 clears the accumulators and map registers, and sets the halves as after power-up.
 Bank contents are kept. Configuration registers are kept.
 Ops and beats accepted at or before ``S`` are discarded.
+From edge ``S`` on, no bank is written until the reset ends, so a beat accepted at ``S-1`` and a write-back due after ``S`` are dropped.
 
 A configuration reset alone returns ``SMP_CFG`` and ``SCRATCH`` to 0. The core side goes on.
 The AXI4-Lite master must be idle when ``cfg_rst_n`` alone is asserted.
@@ -504,7 +512,7 @@ Requests that meet
    * - Write-back and sample writer on one bank at one edge
      - The write-back writes; the beat waits
    * - Dump or gather to a row, then a read of it
-     - Ops 5 and more after the writer read the new word, earlier ones the old
+     - Ops issued 5 or more pipeline steps after the writer read the new word, earlier ones the old
    * - Map write by op ``N`` and map read by op ``N+1``
      - Op ``N+1`` reads the new value
    * - ``postinc`` and a destination in the same pointer
