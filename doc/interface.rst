@@ -357,14 +357,15 @@ Idle cycles between ops are steps, so with gaps an op fewer than five ops after 
 Stalls
 ------
 
-A stall cycle holds every pipeline register, accumulator, map write and result register, and the op port output register.
+A stall cycle holds every pipeline register, accumulator, map write and result register, and the op in the op port output register.
+An empty op port output register still takes an op in a stall cycle, so that op issues at its acceptance edge and is then held.
 The sample writer and the output side of the symbol FIFO keep working.
 There are two causes, both decided in the cycle before the stall cycle from registered state:
 
 1. Bank conflict. In the cycle two edges before a read edge ``e``, the banks that the op will read at ``e``
    are compared with the banks that the writers will write at ``e``.
    On a match, the next cycle is a stall cycle: the writers write at ``e`` and the op reads at ``e+1``.
-   Every writer yields to an op that was held, so an op is never held twice for a bank conflict.
+   Every writer yields to an op that was held, for either cause, at the edge of its read, so an op is never held twice for a bank conflict.
 2. Symbol FIFO full. The next cycle is a stall cycle when the FIFO occupancy, plus the words in the result register,
    plus the words of the op in the accumulator stage, exceeds 8 (no pop assumed).
 
@@ -392,7 +393,8 @@ The sample writer fills one half with 256 beats, then the other.
 Each half has a filled bit and a released bit.
 After a core reset both halves are released and not filled, and the writer starts at beat 0 of half 0.
 
-* The writer accepts beat 0 of a half only while that half is released. It clears both bits of the half at that acceptance.
+* The writer accepts beat 0 of a half only while that half is released. It clears both bits of the half at that acceptance,
+  and a release read of the same half at the same edge belongs to the previous fill, so the half stays not released.
   ``smp_tready`` is 0 while the next beat would enter a half that is not released.
 * The filled bit of a half is set at the edge where its beat 255 is written.
 * The released bit of half ``h`` is set at the edge where a ``DESPREAD`` with ``release`` and ``half = h`` performs its read, after any stall.
@@ -441,7 +443,7 @@ An address that is not listed returns ``SLVERR`` (``2``) and reads as 0. Every o
      - ``SMP_CFG``
      - RW
      - 0
-     - ``[0]`` ``MODE``
+     - ``[0]`` ``MODE``; bits ``[31:1]`` read 0
    * - ``0x008``
      - ``CMD``
      - WO, reads 0
@@ -490,7 +492,8 @@ A core reset alone empties the pipeline, the op port, the sample writer, the wri
 clears the accumulators and map registers, and sets the halves as after power-up.
 Bank contents are kept. Configuration registers are kept.
 Ops and beats accepted at or before ``S`` are discarded.
-From edge ``S`` on, no bank is written until the reset ends, so a beat accepted at ``S-1`` and a write-back due after ``S`` are dropped.
+A bank write due at edge ``S`` still takes place. After edge ``S`` no bank is written until the reset ends,
+so a beat accepted at ``S-1`` or ``S`` and a write-back due after ``S`` are dropped.
 
 A configuration reset alone returns ``SMP_CFG`` and ``SCRATCH`` to 0. The core side goes on.
 The AXI4-Lite master must be idle when ``cfg_rst_n`` alone is asserted.

@@ -1,0 +1,97 @@
+{
+  "top": "zinnia_vrf",
+  "files": [
+    "rtl/zinnia_vrf.sv",
+    "rtl/zvrf_bank.sv",
+    "rtl/zvrf_cfg.sv",
+    "rtl/zvrf_clock_gate.sv",
+    "rtl/zvrf_engine.sv",
+    "rtl/zvrf_gather.sv",
+    "rtl/zvrf_issue.sv",
+    "rtl/zvrf_lane.sv",
+    "rtl/zvrf_map_regs.sv",
+    "rtl/zvrf_op_port.sv",
+    "rtl/zvrf_pair_sum.sv",
+    "rtl/zvrf_prefix_adder.sv",
+    "rtl/zvrf_reset.sv",
+    "rtl/zvrf_round.sv",
+    "rtl/zvrf_sample_in.sv",
+    "rtl/zvrf_sram_64x256.sv",
+    "rtl/zvrf_stall.sv",
+    "rtl/zvrf_symbol_out.sv",
+    "rtl/zvrf_tile.sv",
+    "rtl/zvrf_writeback.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "zvrf_tb",
+    "files": [
+      "tb/fakeram7_64x256.sv",
+      "tb/zvrf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/round.hex"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=fifo",
+      "+test=halves",
+      "+test=gather",
+      "+test=maps",
+      "+test=round",
+      "+test=ready",
+      "+test=reset_core",
+      "+test=reset_cfg"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/zvrf_model.py",
+  "macros": [
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/zinnia_vrf_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_correlations_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Processor-in-regfile despreading for multi-sector HSUPA, sections 4.1 and 4.2"
+    ]
+  }
+}
