@@ -1,0 +1,151 @@
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 7
+VARIANT ?= base
+WORK_HOME := $(PROJECT)/build/flow
+RESULTS := $(WORK_HOME)/results/asap7/zinnia_vrf/$(VARIANT)
+REPORTS := $(WORK_HOME)/reports/asap7/zinnia_vrf/$(VARIANT)
+OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
+
+RTL ?= $(sort $(wildcard $(PROJECT)/rtl/*.sv))
+CONSTRAINTS := $(addprefix $(PROJECT)/constraints/,zinnia_vrf_func.sdc zinnia_vrf_flow.sdc)
+
+# the platform overwrites DONT_USE_CELLS, so it is given on the command line. DFFHQx4 has no scan
+# twin, and SDF and ICG cells are kept out of synthesis, which maps neither.
+PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
+SYNTH_DONT_USE := $(PLATFORM_DONT_USE) SDF* ICG*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) VERILOG_FILES='$(RTL)'
+
+# a stage is redone when the content of its inputs changes, whatever their dates. Each stamp is named
+# by the hash of its inputs and of the stage before it.
+hash = $(shell (cat $(1) && echo '$(2)') | sha256sum | cut -c1-16)
+synth_hash := $(call hash,$(RTL) $(CONSTRAINTS) $(PROJECT)/flow/config.mk $(PROJECT)/flow/synth.mk,$(SYNTH_DONT_USE) $(RTL))
+floorplan_hash := $(call hash,$(addprefix $(PROJECT)/flow/,floorplan.mk floorplan_size.tcl floorplan_plan.tcl pins.tcl macros.tcl scan_replace.tcl pdn.tcl layer_rc.tcl),$(synth_hash) $(PLATFORM_DONT_USE))
+place_hash := $(call hash,$(addprefix $(PROJECT)/flow/,place.mk scan_stitch.tcl global_connect.tcl),$(floorplan_hash))
+
+.PHONY: synth floorplan place ci-place floorplan-check floorplan-check-cases place-reports clean-flow
+
+synth: $(RESULTS)/synth.$(synth_hash).stamp
+floorplan: $(RESULTS)/floorplan.$(floorplan_hash).stamp
+place: $(RESULTS)/place.$(place_hash).stamp
+
+$(RESULTS)/synth.$(synth_hash).stamp:
+	@test -n "$(RTL)" || (echo "no RTL in $(PROJECT)/rtl" && false)
+	rm -f $(RESULTS)/*.stamp
+	$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(RESULTS)/floorplan.$(floorplan_hash).stamp: | $(RESULTS)/synth.$(synth_hash).stamp
+	rm -f $(RESULTS)/floorplan.*.stamp $(RESULTS)/place.*.stamp
+	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' do-floorplan
+	touch $@
+
+$(RESULTS)/place.$(place_hash).stamp: | $(RESULTS)/floorplan.$(floorplan_hash).stamp
+	rm -f $(RESULTS)/place.*.stamp
+	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' do-place
+	touch $@
+
+# checks
+LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef)
+place-reports: place
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/report_place.tcl RUN_LOG_NAME_STEM=place_reports
+	klayout -zz -r $(PROJECT)/scripts/layout_picture.py -rd layout=$(RESULTS)/3_place.def \
+		-rd picture=$(WORK_HOME)/zinnia_vrf_place.png -rd lefs="$(LEFS)"
+
+floorplan-check: place
+	PLACED_DB=$(RESULTS)/3_place.odb FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb \
+		FLOW_SETTINGS="$(PROJECT)/flow/floorplan.mk $(PROJECT)/flow/place.mk" \
+		$(OPENROAD) $(PROJECT)/scripts/check_floorplan.tcl
+
+# each bad case must fail on the checks named in it
+CASES := $(WORK_HOME)/tests
+floorplan-check-cases: place
+	mkdir -p $(CASES)
+	PLACED_DB=$(RESULTS)/3_place.odb BAD_DB=$(CASES)/floorplan_flipped_bank.odb \
+		$(OPENROAD) $(PROJECT)/tests/cases/floorplan_flipped_bank.tcl
+	-PLACED_DB=$(CASES)/floorplan_flipped_bank.odb FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb \
+		FLOW_SETTINGS="$(PROJECT)/flow/floorplan.mk $(PROJECT)/flow/place.mk" \
+		$(OPENROAD) $(PROJECT)/scripts/check_floorplan.tcl > $(CASES)/floorplan_flipped_bank.log 2>&1
+	grep -q "^FAIL SRAM orientation" $(CASES)/floorplan_flipped_bank.log
+	grep -q "^FAIL pin sides" $(CASES)/floorplan_flipped_bank.log
+	grep -q "^FAIL 16 scan chains" $(CASES)/floorplan_flipped_bank.log
+	grep -q "floorplan check: .* [1-9][0-9]* failed" $(CASES)/floorplan_flipped_bank.log
+	-PLACED_DB=$(RESULTS)/3_place.odb FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb \
+		FLOW_SETTINGS=$(PROJECT)/tests/cases/floorplan_settings_m9.mk \
+		$(OPENROAD) $(PROJECT)/scripts/check_floorplan.tcl > $(CASES)/floorplan_settings_m9.log 2>&1
+	grep -q "CORE_UTILIZATION is 70" $(CASES)/floorplan_settings_m9.log
+	grep -q "MAX_ROUTING_LAYER is M9" $(CASES)/floorplan_settings_m9.log
+	grep -q "floorplan check: .* 1 failed" $(CASES)/floorplan_settings_m9.log
+	-$(ORFS) run RUN_SCRIPT=$(PROJECT)/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place_case \
+		CHECK_DB=$(RESULTS)/3_place.odb CHECK_MODE=flow CHECK_SDC=$(PROJECT)/tests/cases/floorplan_unmatched_port.sdc \
+		> $(CASES)/floorplan_unmatched_port.log 2>&1
+	grep -q "^FAIL flow constraints" $(CASES)/floorplan_unmatched_port.log
+	grep -q "get_ports op_dat matches nothing" $(CASES)/floorplan_unmatched_port.log
+	@echo "floorplan check cases: 3 of 3 failed as intended"
+
+ci-place: place
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place_flow \
+		CHECK_DB=$(RESULTS)/3_place.odb CHECK_MODE=flow
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place_shift \
+		CHECK_DB=$(RESULTS)/3_place.odb CHECK_MODE=shift
+
+clean-flow:
+	rm -rf $(WORK_HOME)/results/asap7/zinnia_vrf/$(VARIANT) $(WORK_HOME)/logs/asap7/zinnia_vrf/$(VARIANT) \
+		$(WORK_HOME)/reports/asap7/zinnia_vrf/$(VARIANT) $(WORK_HOME)/objects/asap7/zinnia_vrf/$(VARIANT)
+
+# own checks beside sign-off, on the placed database unless CHECK_STAGE names another (4_cts, 6_final)
+CHECKS := $(PROJECT)/build/checks
+CHECK_STAGE ?= 3_place
+CHECK_DB = $(RESULTS)/$(CHECK_STAGE).odb
+CHECK_CASES := $(CHECKS)/cases
+
+.PHONY: xstate-sim xstate-sim-netlist scan-shift design-figures checks checks-cases function test
+
+xstate-sim:
+	$(PROJECT)/scripts/xstate_sim.sh -o $(CHECKS)/xstate_sim_rtl
+
+xstate-sim-netlist: place
+	$(PROJECT)/scripts/xstate_sim.sh -o $(CHECKS)/xstate_sim_$(CHECK_STAGE) $(CHECK_DB)
+
+scan-shift: place
+	tclsh $(PROJECT)/scripts/scan_shift.tcl -o $(CHECKS)/scan_shift -report $(REPORTS)/scan_chains.rpt $(CHECK_DB)
+
+design-figures: place
+	FIGURES_DB=$(CHECK_DB) FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb \
+		openroad -no_init -threads 4 -exit $(PROJECT)/scripts/design_figures.tcl
+
+checks: xstate-sim xstate-sim-netlist scan-shift design-figures
+
+# each bad case must fail its check for the reason named here
+checks-cases: scan-shift
+	rm -rf $(CHECK_CASES)/xstate_sim_op_port_no_reset
+	mkdir -p $(CHECK_CASES)/xstate_sim_op_port_no_reset
+	cp -r $(PROJECT)/rtl $(CHECK_CASES)/xstate_sim_op_port_no_reset/
+	patch -p1 -d $(CHECK_CASES)/xstate_sim_op_port_no_reset < $(PROJECT)/tests/cases/xstate_sim_op_port_no_reset.patch
+	! $(PROJECT)/scripts/xstate_sim.sh -o $(CHECK_CASES)/xstate_sim_op_port_no_reset/run \
+		$(CHECK_CASES)/xstate_sim_op_port_no_reset/rtl/*.sv > $(CHECK_CASES)/xstate_sim_op_port_no_reset.log 2>&1
+	grep -q "^xstate: .* op_ready is x" $(CHECK_CASES)/xstate_sim_op_port_no_reset.log
+	grep -q "^xstate_sim: FAIL [0-9]* cycles with an unknown control output" $(CHECK_CASES)/xstate_sim_op_port_no_reset.log
+	sed -f $(PROJECT)/tests/cases/scan_shift_broken_chain.sed $(CHECKS)/scan_shift/netlist.v > $(CHECK_CASES)/scan_shift_broken_chain.v
+	! cmp -s $(CHECKS)/scan_shift/netlist.v $(CHECK_CASES)/scan_shift_broken_chain.v
+	! tclsh $(PROJECT)/scripts/scan_shift.tcl -o $(CHECK_CASES)/scan_shift_broken_chain -report $(REPORTS)/scan_chains.rpt \
+		$(CHECK_CASES)/scan_shift_broken_chain.v > $(CHECK_CASES)/scan_shift_broken_chain.log 2>&1
+	grep -q "^ *3 core_clk .* FAIL$$" $(CHECK_CASES)/scan_shift_broken_chain.log
+	test $$(grep -c " PASS$$" $(CHECK_CASES)/scan_shift_broken_chain.log) -eq 15
+	GOOD_DB=$(CHECK_DB) BAD_DB=$(CHECK_CASES)/design_figures_slvt_swap.odb \
+		openroad -no_init -threads 4 -exit $(PROJECT)/tests/cases/design_figures_slvt_swap.tcl
+	! FIGURES_DB=$(CHECK_CASES)/design_figures_slvt_swap.odb FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb \
+		openroad -no_init -threads 4 -exit $(PROJECT)/scripts/design_figures.tcl > $(CHECK_CASES)/design_figures_slvt_swap.log 2>&1
+	grep -q "^CHECK slvt_share FAIL" $(CHECK_CASES)/design_figures_slvt_swap.log
+	grep -q "^CHECK start_utilization PASS" $(CHECK_CASES)/design_figures_slvt_swap.log
+	@echo "own check cases: 3 of 3 failed as intended"
+
+# testbench, coverage and mutants through sign-off, on the RTL alone
+function:
+	signoff run signoff/zinnia_vrf.toml --only lock,design,bench,coverage,mutants
+
+test:
+	bash .ci/run

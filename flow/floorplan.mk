@@ -1,0 +1,19 @@
+# flow/floorplan_size.tcl turns the utilization and aspect ratio into DIE_AREA and CORE_AREA
+export CORE_UTILIZATION = 56
+export CORE_ASPECT_RATIO = 0.714
+export CORE_MARGIN = 2.16
+export TILE_CHANNEL_WIDTH = 25
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_size.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+# keep-outs: 2.16 um (40 sites) beside the pin and back edges of each SRAM keeps its M4 pin escapes
+# clear of cell pins, and 1.08 um (4 rows) above and below is enough toward the middle band
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# the timing reports of each stage are written by flow/report_place.tcl instead
+export SKIP_REPORT_METRICS = 1
