@@ -1,9 +1,13 @@
 include = "signoff/zinnia_vrf.limits.toml"
 design = "design.json"
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[vars]
+stage = "6_final"
 
 [files]
 synth = "build/flow/results/asap7/zinnia_vrf/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/zinnia_vrf/base/6_final.odb"
+odb = "build/flow/results/asap7/zinnia_vrf/base/$stage.odb"
 gds = "build/flow/results/asap7/zinnia_vrf/base/6_final.gds"
 
 [[macro]]
@@ -23,3 +27,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace every flop after the floorplan and the chains are stitched by placement"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_wstrb"]
+reason = "every register write takes the whole word, so the byte strobes are not used"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the block answers only OKAY and SLVERR, whose low bits are both 0"
