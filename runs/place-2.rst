@@ -72,3 +72,7 @@ and the four-state reset simulation found no unknown control output on the RTL o
 
 A clock-tree trial with the platform's settings stopped in legalization (``DPL-0036`` on a ``BUFx24`` buffer of
 tile 0's beat clock). The macro tree of core_clk had 195 sinks (SRAMs and clock gates). The clock tree is the next stage.
+
+A rehearsal of ``bash .ci/run`` in a fresh clone of commit ``7f69677``, with an empty home folder, passed all nine
+steps in 41 minutes (function checks 192 s, flow through placement 1,496 s) and gave the same placed design:
+90,331 cells, 6.87% SLVT, 56.00% utilization at the start.

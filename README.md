@@ -61,7 +61,7 @@ Open:
 The test command is `bash .ci/run` (also `make test`). It runs the model self-test, the function checks through
 sign-off (lock, design, bench, coverage, mutants), the flow through placement with its constraint checks,
 `signoff run --early` on the placed database, the floorplan check and the own checks with their bad cases.
-It takes about 40 minutes on 15 cores, most of it synthesis and global placement.
+It took 41 minutes in a rehearsal from a fresh clone, most of it synthesis and placement on 7 threads.
 
 Stages: `make synth`, `make floorplan`, `make place`. A stage reruns only when the content of its inputs changes.
 Build results go to `build/`.
