@@ -24,12 +24,18 @@ hash = $(shell (cat $(1) && echo '$(2)') | sha256sum | cut -c1-16)
 synth_hash := $(call hash,$(RTL) $(CONSTRAINTS) $(PROJECT)/flow/config.mk $(PROJECT)/flow/synth.mk,$(SYNTH_DONT_USE) $(RTL))
 floorplan_hash := $(call hash,$(addprefix $(PROJECT)/flow/,floorplan.mk floorplan_size.tcl floorplan_plan.tcl pins.tcl macros.tcl scan_replace.tcl pdn.tcl layer_rc.tcl),$(synth_hash) $(PLATFORM_DONT_USE))
 place_hash := $(call hash,$(addprefix $(PROJECT)/flow/,place.mk scan_stitch.tcl global_connect.tcl),$(floorplan_hash))
+cts_hash := $(call hash,$(addprefix $(PROJECT)/flow/,cts.mk cts.tcl clock_arrival.tcl),$(place_hash))
+route_hash := $(call hash,$(addprefix $(PROJECT)/flow/,route.mk route_fill.tcl),$(cts_hash))
+final_hash := $(call hash,$(addprefix $(PROJECT)/flow/,final.mk),$(route_hash))
 
-.PHONY: synth floorplan place ci-place floorplan-check floorplan-check-cases place-reports clean-flow
+.PHONY: synth floorplan place cts route final ci-place floorplan-check floorplan-check-cases place-reports clean-flow
 
 synth: $(RESULTS)/synth.$(synth_hash).stamp
 floorplan: $(RESULTS)/floorplan.$(floorplan_hash).stamp
 place: $(RESULTS)/place.$(place_hash).stamp
+cts: $(RESULTS)/cts.$(cts_hash).stamp
+route: $(RESULTS)/route.$(route_hash).stamp
+final: $(RESULTS)/final.$(final_hash).stamp
 
 $(RESULTS)/synth.$(synth_hash).stamp:
 	@test -n "$(RTL)" || (echo "no RTL in $(PROJECT)/rtl" && false)
@@ -38,14 +44,48 @@ $(RESULTS)/synth.$(synth_hash).stamp:
 	touch $@
 
 $(RESULTS)/floorplan.$(floorplan_hash).stamp: | $(RESULTS)/synth.$(synth_hash).stamp
-	rm -f $(RESULTS)/floorplan.*.stamp $(RESULTS)/place.*.stamp
+	rm -f $(RESULTS)/floorplan.*.stamp $(RESULTS)/place.*.stamp $(RESULTS)/cts.*.stamp $(RESULTS)/route.*.stamp $(RESULTS)/final.*.stamp
 	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' do-floorplan
 	touch $@
 
 $(RESULTS)/place.$(place_hash).stamp: | $(RESULTS)/floorplan.$(floorplan_hash).stamp
-	rm -f $(RESULTS)/place.*.stamp
+	rm -f $(RESULTS)/place.*.stamp $(RESULTS)/cts.*.stamp $(RESULTS)/route.*.stamp $(RESULTS)/final.*.stamp
 	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' do-place
 	touch $@
+
+# the tree is built by flow/cts.tcl in place of the flow's own step, which has no hook between the
+# tree and its legalization
+$(RESULTS)/cts.$(cts_hash).stamp: | $(RESULTS)/place.$(place_hash).stamp
+	rm -f $(RESULTS)/cts.*.stamp $(RESULTS)/route.*.stamp $(RESULTS)/final.*.stamp $(RESULTS)/4_1_cts.odb
+	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' run RUN_SCRIPT=$(PROJECT)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
+	$(ORFS) do-4_cts
+	touch $@
+
+$(RESULTS)/route.$(route_hash).stamp: | $(RESULTS)/cts.$(cts_hash).stamp
+	rm -f $(RESULTS)/route.*.stamp $(RESULTS)/final.*.stamp
+	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' do-5_1_grt
+	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(RESULTS)/final.$(final_hash).stamp: | $(RESULTS)/route.$(route_hash).stamp
+	rm -f $(RESULTS)/final.*.stamp
+	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' do-finish do-gds
+	touch $@
+
+# timing, clock and cell figures of a stage, in both modes at SS and FF, and the clock slew at TT
+.PHONY: cts-report route-report final-report stage-report
+cts-report: cts
+	$(MAKE) stage-report STAGE=4_cts PARASITICS=placement
+route-report: route
+	$(MAKE) stage-report STAGE=5_1_grt PARASITICS=global_routing
+final-report: final
+	$(MAKE) stage-report STAGE=6_final PARASITICS=$(RESULTS)/6_final.spef
+
+REPORT = $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/report_stage.tcl REPORT_STAGE=$(STAGE) REPORT_PARASITICS=$(PARASITICS)
+stage-report:
+	$(REPORT) REPORT_MODE=func REPORT_CORNERS="WC BC" RUN_LOG_NAME_STEM=$(STAGE)_report_func
+	$(REPORT) REPORT_MODE=shift REPORT_CORNERS="WC BC" RUN_LOG_NAME_STEM=$(STAGE)_report_shift
+	$(REPORT) REPORT_MODE=func REPORT_CORNERS=TC RUN_LOG_NAME_STEM=$(STAGE)_report_typical
 
 # checks
 LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \

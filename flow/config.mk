@@ -26,3 +26,6 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 include $(FLOW_DIR)/synth.mk
 include $(FLOW_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk
+include $(FLOW_DIR)/final.mk

@@ -1,0 +1,167 @@
+# run through the flow's make: make -C $FLOW_HOME ... run RUN_SCRIPT=flow/cts.tcl
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+source $::env(FLOW_DIR)/clock_arrival.tcl
+source /opt/signoff/sdc.tcl
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# clock wires
+# the platform estimates every clock wire at 51 ohm/um, which sizes the tree for M2, and the tree is
+# routed on M5
+set_wire_rc -clock -layer M5
+
+# SRAM clocks off the tree
+# the tree builder would put the SRAMs on the macro tree with the clock gates, at the latency of the
+# gates rather than ahead of their input registers. They are hung back on the tree below.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    set pin [$inst findITerm clk]
+    lappend sram_clock_pins $pin
+    $pin disconnect
+  }
+}
+
+# tree
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST)
+
+# tree buffers beyond an SRAM
+# a tree buffer that falls on an SRAM is moved to the nearest SRAM edge, and for an SRAM flush with the
+# core edge that can be the core edge, out of reach of every row (DPL-0036). Such a buffer goes to the
+# SRAM's inner edge, which faces the middle band.
+set core [$block getCoreArea]
+set halo [expr {round($::env(MACRO_ROWS_HALO_Y) * [$block getDbUnitsPerMicron])}]
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock]} continue
+  set box [$sram getBBox]
+  set north [expr {[$box yMin] > [$core yCenter]}]
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    if {$x + [[$inst getMaster] getWidth] <= [$box xMin] || $x >= [$box xMax]} continue
+    set height [[$inst getMaster] getHeight]
+    if {$north && $y + $height > [$box yMin]} {
+      puts "cts: [$inst getName] moved from y [expr {$y / 1000.0}] below [$sram getName]"
+      $inst setLocation $x [expr {[$box yMin] - $halo - $height}]
+    } elseif {!$north && $y < [$box yMax]} {
+      puts "cts: [$inst getName] moved from y [expr {$y / 1000.0}] above [$sram getName]"
+      $inst setLocation $x [expr {[$box yMax] + $halo}]
+    }
+  }
+}
+
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# cfg_clk against core_clk
+# the tree builder balances each clock on its own, and registers that cross are timed in one 1 ns
+# cycle, so a chain of buffers at the cfg_clk root brings its mean arrival up to that of core_clk.
+# The chain only grows, by most of the gap at the stage delay last measured. The first buffer also
+# takes the port's load, so its own delay is low.
+proc cfg_clk_gap {} {
+  set core [mean_clock_arrival core_clk WC]
+  set cfg [mean_clock_arrival cfg_clk WC]
+  puts [format "cts: mean arrival at WC core_clk %.1f ps, cfg_clk %.1f ps, %d balance buffers" $core $cfg $::balance_buffers]
+  return [expr {$core - $cfg}]
+}
+set balance_x [expr {[[[$block findBTerm cfg_clk] getBBox] xMin] / 1000.0}]
+set balance_buffers 0
+set gap [cfg_clk_gap]
+set count 1
+for {set step 0} {$step < 6 && $gap > $::env(CLOCK_BALANCE_PS)} {incr step} {
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $::env(CLOCK_BALANCE_BUFFER) -net cfg_clk -buffer_name cfg_clk_balance_$balance_buffers \
+      -location [list $balance_x 3.0]
+    incr balance_buffers
+  }
+  estimate_parasitics -placement
+  set last $gap
+  set gap [cfg_clk_gap]
+  set stage_delay [expr {($last - $gap) / $count}]
+  set count [expr {max(1, int(0.85 * $gap / $stage_delay))}]
+}
+
+# SRAM clocks
+# the tree leaves lie tens of microns from the SRAM clock pins, and that wire alone uses up the lead,
+# so each SRAM gets a buffer of its own beside its clock pin. The buffer starts on the clock net of
+# its bank's read hold gate and moves up the tree while the SRAM's lead over the registers that launch
+# hold paths into it is short at BC.
+set pin_gap [expr {round(($::env(MACRO_ROWS_HALO_X) + 0.5) * 1000)}]
+set buffer_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+set sram_buffers {}
+foreach pin $sram_clock_pins {
+  set sram [$pin getInst]
+  set name [string map {.u_sram.u_macro .sram_clock_buffer} [$sram getName]]
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set bank [string map {.u_sram.u_macro ""} [$sram getName]]
+  [$buffer findITerm A] connect [[[$block findInst $bank.u_gate_hold.u_icg] findITerm CLK] getNet]
+  set box [$sram getBBox]
+  set pin_box [$pin getBBox]
+  if {[$pin_box xMin] + [$pin_box xMax] > [$box xMin] + [$box xMax]} {
+    set x [expr {[$box xMax] + $pin_gap}]
+  } else {
+    set x [expr {[$box xMin] - $pin_gap - [$buffer_master getWidth]}]
+  }
+  $buffer setLocation $x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend sram_buffers [$sram getName] $buffer
+}
+estimate_parasitics -placement
+
+# each move skips as many tree levels as the missing lead needs, by the switching times of their drivers
+proc driver_switch {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "" || $driver eq "NULL"} {
+    return ""
+  }
+  return [clock_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName] BC]
+}
+foreach {sram buffer} $sram_buffers {
+  set launch_registers($sram) [sram_launch_registers $sram BC]
+}
+for {set round 0} {$round < 4} {incr round} {
+  set moves {}
+  foreach {sram buffer} $sram_buffers {
+    set lead [sram_clock_lead $sram BC $launch_registers($sram)]
+    set net [[$buffer findITerm A] getNet]
+    puts [format "cts: %s on %s, clock lead %.1f ps at BC" $sram [$net getName] $lead]
+    if {$lead >= $::env(SRAM_CLOCK_LEAD_PS)} continue
+    set start [driver_switch $net]
+    while {[set switch [driver_switch $net]] ne "" && $lead + $start - $switch < $::env(SRAM_CLOCK_LEAD_PS)} {
+      set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    }
+    lappend moves [$buffer findITerm A] $net
+  }
+  if {![llength $moves]} {
+    break
+  }
+  foreach {input net} $moves {
+    $input disconnect
+    $input connect $net
+  }
+  estimate_parasitics -placement
+}
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_1_cts_tree.sdc
+
+# timing repair
+repair_timing_helper
+detailed_placement
+check_placement
+source $::env(FLOW_DIR)/global_connect.tcl
+
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc

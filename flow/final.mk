@@ -1,0 +1,4 @@
+# fill, final report and GDS
+# the platform has no metal fill rules, so the rows are filled with cells in flow/route_fill.tcl and
+# USE_FILL stays 0
+export USE_FILL = 0
