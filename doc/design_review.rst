@@ -79,7 +79,7 @@ Bench runs are named as in design.json. A run marked "planned" has not been run 
      - An SRAM clock lead of 60 ps set at SS shrinks to about 33 ps at FF and leaves no hold margin at the SRAM inputs.
      - moderate
      - The lead is at least 60 ps at FF, about 110 ps at SS.
-     - hold at FF at sign-off (planned)
+     - lead measured after the clock tree, 74.5 to 85.4 ps at FF (run ``route-1``); hold at FF at sign-off (planned)
    * - DR14
      - The cell estimate leaves out hold buffers for shift, the clock tree and repair cells.
      - minor

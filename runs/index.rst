@@ -49,6 +49,17 @@ Functional slack is with ``scan_en`` at 0. Area is standard-cell area without SR
      -
      - 90,331
      - 12,226
+   * - ``route-1``
+     - ``a07ec52``
+     - clock tree, global route
+     - +14.6 ps / +344.2 ps (global route estimate)
+     - 0
+     - -6.5 ps / +2.6 ps
+     - 0
+     -
+     - 105,378
+     -
 
 Records: `synth-settings <synth-settings.rst>`_, `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_.
 A clock-tree trial on ``place-2`` stopped in legalization and is recorded in `place-2 <place-2.rst>`_.
+The clock tree and global route are recorded in `route-1 <route-1.rst>`_.
