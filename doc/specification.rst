@@ -238,9 +238,29 @@ Floorplan
 The outline is a rectangle of about 1.4 to 1.
 Its area comes from the first synthesis at 56% utilization, counting standard cells, taps and SRAMs over the core,
 with every flop counted as the scan flop that replaces it.
-The plan's estimate is about 8,500 um2 of cells, 950 um2 more for scan flops, 190 um2 of taps and 12,450 um2 of SRAM
-(8 x 33.25 x 46.8 um), which gives a core of about 235 x 168 um. The flow derives the outline from the synthesized
-netlist in the same way and prints the derivation.
+The flow derives the outline from the synthesized netlist (flow/floorplan_size.tcl) and prints the derivation.
+
+.. list-table:: Outline at eight lanes
+   :header-rows: 1
+
+   * - Item
+     - Area um2
+   * - Standard cells of the synthesized netlist (LEF sizes)
+     - 11,174
+   * - Scan flops in place of 13,522 flops
+     - 986
+   * - Taps (estimate)
+     - 145
+   * - SRAMs (8 x 33.25 x 46.8 um)
+     - 12,449
+   * - Total
+     - 24,754
+   * - Core at 56%
+     - 44,203
+
+The core is 249.696 x 177.120 um (1.41:1), with the height on a multiple of two rows and the width on the M4 track grid,
+and the die adds a margin of 2.16 um on each side (254.016 x 181.440 um).
+Measured at the floorplan, with scan flops and taps in, the utilization is 56.00%.
 
 The SRAMs stand in two rows of four, flush with the north and south core edges.
 Tiles 0 and 1 (banks 0 to 3) are in the north row, tiles 2 and 3 (banks 4 to 7) in the south row.
@@ -248,10 +268,10 @@ SRAM pins are all on one 46.8 um edge, so the even bank of each pair is mirrored
 and both pin edges face a vertical channel of about 25 um between them. The engine of the pair sits in that channel
 and in the part of the middle band next to it. Banks 1 and 2, and banks 5 and 6, stand back to back.
 
-The middle band, 168 - 2 x 46.8 = 74.4 um high, carries the op and code-word trunk and the sample bus from west to east,
+The middle band, 177.12 - 2 x 46.8 = 83.5 um high, carries the op and code-word trunk and the sample bus from west to east,
 the result bus toward the east, and the gather unit at its centre. The west column holds the op port, issue,
 map registers, stall control and sample writer, with the configuration block in its south-west corner.
-The symbol FIFO fills the east column.
+The symbol FIFO fills the east column. The west and east columns beside the SRAM rows are 26.9 um wide.
 
 Each SRAM has 521 signal pins (256 read data, 256 write data, 6 address, write enable, chip enable and clock),
 so the mouth of a tile channel carries about 1,040 wires. The channel of 25 um has 694 M3, 520 M5 and 390 M7 tracks,
@@ -319,8 +339,10 @@ first placement.
 Cells and threshold voltages
 ----------------------------
 
-At eight lanes the plan counts about 55,000 placed cells: about 13,000 flops, 25,000 cells in the 32 lanes,
+At eight lanes the plan counted about 55,000 placed cells: about 13,000 flops, 25,000 cells in the 32 lanes,
 10,000 in multiplexers, map reads and control, and about 5,000 hold buffers, clock buffers and repair cells.
+Synthesis gives 90,413 cells with 13,522 flops, because the ASAP7 mapping uses many small gates, and the clock tree
+and hold repair add about 15,000 more. The block requirements' figure of about 50,000 placed cells is therefore missed.
 LVT is the main threshold voltage and gives the flops and clock buffers. SLVT is used on critical paths only,
 at most 32% of the cells.
 
