@@ -341,7 +341,7 @@ Cells and threshold voltages
 
 At eight lanes the plan counted about 55,000 placed cells: about 13,000 flops, 25,000 cells in the 32 lanes,
 10,000 in multiplexers, map reads and control, and about 5,000 hold buffers, clock buffers and repair cells.
-Synthesis gives 90,413 cells with 13,522 flops, because the ASAP7 mapping uses many small gates, and the clock tree
+Synthesis gives 90,413 cells with 13,522 flops, and the clock tree
 and hold repair add about 15,000 more. The block requirements' figure of about 50,000 placed cells is therefore missed.
 LVT is the main threshold voltage and gives the flops and clock buffers. SLVT is used on critical paths only,
 at most 32% of the cells.
