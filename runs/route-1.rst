@@ -50,8 +50,9 @@ check found no violation. Figures in ``func`` with the constraints read again:
 The core_clk skew (125 ps at SS) and the 168 hold misses left at FF (the worst from an ``smp_tdata`` input to the
 writer's second buffer entry) have not been analysed yet.
 
-Detailed routing was started from the global route and was about 10% through its first pass, with no violation,
-when this record was written. Shift-mode timing, clock-pin slew at typical, the spread of port registers against
+Detailed routing was started from the global route on 8 threads. The first attempt was stopped at 20% of its first
+pass (no violation so far, 22 GB) when the shell that ran it ended, and a second attempt was started from the same
+database. Shift-mode timing, clock-pin slew at typical, the spread of port registers against
 the mean arrival, fill, GDS and extracted timing are not yet run.
 
 The picture (route-1.png) shows the cells after global route, without wires.
