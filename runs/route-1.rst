@@ -56,3 +56,6 @@ database. Shift-mode timing, clock-pin slew at typical, the spread of port regis
 the mean arrival, fill, GDS and extracted timing are not yet run.
 
 The picture (route-1.png) shows the cells after global route, without wires.
+
+A second rehearsal of ``bash .ci/run`` from a fresh clone, at commit ``a07ec52`` (the flow constraints with the
+``scan_en`` multicycle), passed all nine steps in 40 minutes and gave the same placed design (90,256 cells, 6.88% SLVT).

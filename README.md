@@ -67,7 +67,7 @@ Open:
 The test command is `bash .ci/run` (also `make test`). It runs the model self-test, the function checks through
 sign-off (lock, design, bench, coverage, mutants), the flow through placement with its constraint checks,
 `signoff run --early` on the placed database, the floorplan check and the own checks with their bad cases.
-It took 41 minutes in a rehearsal from a fresh clone, most of it synthesis and placement on 7 threads.
+It took 40 to 41 minutes in two rehearsals from a fresh clone, most of it synthesis and placement on 7 threads.
 
 Stages: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`. A stage reruns only
 when the content of its inputs changes. `make cts-report` and `make route-report` time a stage in both modes.
