@@ -56,7 +56,7 @@ Sign-off results on the final layout are those of run ``final-1`` (runs/final-1.
      - Two writers can take turns against one held op, so its wait is unbounded.
      - minor
      - Every writer yields to an op that was held in the previous cycle.
-     - Bench run ``stalls``. The bench model lets every writer yield to an op held in the previous cycle, so a writer that takes the bank instead fails the sample writer checks ("the sample writer took a third beat") or the symbol word compare. No check bounds the consecutive stall cycles of one op.
+     - Bench run ``stalls``, with the hold check in every bench run. The bench model lets every writer yield to an op held in the previous cycle, so a writer that takes the bank instead fails the sample writer checks ("the sample writer took a third beat") or the symbol word compare. The hold check counts the consecutive stall cycles of each hold from the bench model's stall flag and from ``op_ready``, which is 0 outside a wait only after a stall cycle of the block. A stall cycle that the FIFO rule does not explain is taken as a bank conflict and must be the first cycle of its hold, else the run fails with "op held by a bank conflict in stall cycle N of its hold, bound 1". Each run reports its "longest hold" and the longest hold up to a bank-conflict stall, which is 1 in ``stalls``, and ``stalls`` fails with ``+stall_bound=0``. Holds for a full FIFO are not bounded, because they last as long as ``sym_tready`` stays low (more than 120 cycles in ``fifo``). ``op_ready`` shows a stall cycle only while an accepted op waits behind the held one in the op port, which is so for more than 90% of the held cycles in ``stalls`` and about half in ``halves``. An extra stall cycle of the block with no op waiting there is therefore found only by the symbol word compare, and the cause of a stall is never seen at the ports.
    * - DR9
      - A dump to the banks and a later gather of that row have no safe distance.
      - moderate

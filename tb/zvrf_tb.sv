@@ -77,6 +77,9 @@ module zvrf_tb;
   real period_ns = 1.0;
 
   task automatic finish_run();
+    $display("longest hold %0d stall cycles, %0d up to a bank-conflict stall (bound %0d)", longest_hold,
+             longest_conflict_hold, stall_bound);
+    $display("held cycles %0d, of which op_ready showed %0d", held_cycles, port_held_cycles);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -312,6 +315,7 @@ module zvrf_tb;
   int wait_half = 0;
 
   bit stall_q = 1'b0;
+  bit fifo_full_q = 1'b0;
   bit r2_held = 1'b0;
   bit r5_new = 1'b0;
   int p0 = -1;
@@ -370,6 +374,14 @@ module zvrf_tb;
   int stat_longest_stall_run = 0;
   int stat_latency_checks = 0;
   int stat_words = 0;
+  int stall_bound = 1;
+  int hold_length = 0;
+  int longest_hold = 0;
+  int longest_conflict_hold = 0;
+  int port_held_cycles = 0;
+  int held_cycles = 0;
+  bit held_before = 1'b0;
+  bit held_before_full = 1'b0;
   bit measure = 1'b0;
   int measure_first = -1;
   int measure_last = -1;
@@ -389,6 +401,7 @@ module zvrf_tb;
 
   task automatic model_core_reset();
     stall_q = 1'b0;
+    fifo_full_q = 1'b0;
     r2_held = 1'b0;
     r5_new = 1'b0;
     p0 = -1;
@@ -707,6 +720,39 @@ module zvrf_tb;
     end
   endtask
 
+  // each cycle is judged one edge late, because op_ready outside a wait is 0 only after a stall cycle of the DUT
+  // and so adds the DUT's own holds to the model's
+  // a full FIFO can hold an op for as long as sym_tready stays low, so only a bank-conflict stall cycle is bounded
+  task automatic check_hold(input int cycle);
+    bit port_held;
+    if (!core_checks || core_in_reset || cycle <= core_zero_until) begin
+      hold_length = 0;
+      held_before = 1'b0;
+      held_before_full = 1'b0;
+      return;
+    end
+
+    port_held = op_ready === 1'b0 && !waiting;
+    if (held_before || port_held) begin
+      held_cycles++;
+      port_held_cycles += int'(port_held);
+      hold_length++;
+      if (hold_length > longest_hold)
+        longest_hold = hold_length;
+      if (!held_before_full) begin
+        if (hold_length > longest_conflict_hold)
+          longest_conflict_hold = hold_length;
+        if (hold_length > stall_bound)
+          fail($sformatf("op held by a bank conflict in stall cycle %0d of its hold, bound %0d", hold_length,
+                         stall_bound));
+      end
+    end else begin
+      hold_length = 0;
+    end
+    held_before = stall_q;
+    held_before_full = fifo_full_q;
+  endtask
+
   task automatic core_edge(input int t);
     bit op_taken;
     bit beat_taken;
@@ -734,6 +780,7 @@ module zvrf_tb;
       last_sym_ready_low = t - 1;
 
     check_core_outputs(t - 1);
+    check_hold(t - 1);
 
     if (!core_rst_n) begin
       if (!core_in_reset) begin
@@ -885,6 +932,7 @@ module zvrf_tb;
     else if (stall_next)
       stat_conflict_stalls++;
     stall_q = stall_next;
+    fifo_full_q = fifo_full;
   endtask
 
   always @(posedge core_clk) begin
@@ -2015,6 +2063,8 @@ module zvrf_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
+    if (!$value$plusargs("stall_bound=%d", stall_bound))
+      stall_bound = 1;
 
     // both resets from time 0, released in turn
     repeat (8) @(posedge core_clk);
