@@ -24,17 +24,19 @@ hash = $(shell (cat $(1) && echo '$(2)') | sha256sum | cut -c1-16)
 synth_hash := $(call hash,$(RTL) $(CONSTRAINTS) $(PROJECT)/flow/config.mk $(PROJECT)/flow/synth.mk,$(SYNTH_DONT_USE) $(notdir $(RTL)))
 floorplan_hash := $(call hash,$(addprefix $(PROJECT)/flow/,floorplan.mk floorplan_size.tcl floorplan_plan.tcl pins.tcl macros.tcl scan_replace.tcl pdn.tcl layer_rc.tcl),$(synth_hash) $(PLATFORM_DONT_USE))
 place_hash := $(call hash,$(addprefix $(PROJECT)/flow/,place.mk scan_stitch.tcl global_connect.tcl),$(floorplan_hash))
-cts_hash := $(call hash,$(addprefix $(PROJECT)/flow/,cts.mk cts.tcl clock_arrival.tcl),$(place_hash))
-route_hash := $(call hash,$(addprefix $(PROJECT)/flow/,route.mk route_fill.tcl grt_repair.tcl global_connect.tcl),$(cts_hash))
-eco_hash := $(call hash,$(addprefix $(PROJECT)/flow/,eco.mk eco.tcl global_connect.tcl),$(route_hash))
+cts_hash := $(call hash,$(addprefix $(PROJECT)/flow/,cts.mk cts.tcl clock_arrival.tcl port_skew.tcl),$(place_hash))
+grt_hash := $(call hash,$(addprefix $(PROJECT)/flow/,route.mk grt_layers.tcl grt_repair.tcl global_connect.tcl),$(cts_hash))
+route_hash := $(call hash,$(addprefix $(PROJECT)/flow/,route.mk route_fill.tcl),$(grt_hash))
+eco_hash := $(call hash,$(addprefix $(PROJECT)/flow/,eco.mk eco_extract.tcl eco.tcl grt_layers.tcl global_connect.tcl),$(route_hash))
 final_hash := $(call hash,$(addprefix $(PROJECT)/flow/,final.mk),$(eco_hash))
 
-.PHONY: synth floorplan place cts route eco final ci-place floorplan-check floorplan-check-cases place-reports clean-flow
+.PHONY: synth floorplan place cts grt route eco final ci-place floorplan-check floorplan-check-cases place-reports clean-flow
 
 synth: $(RESULTS)/synth.$(synth_hash).stamp
 floorplan: $(RESULTS)/floorplan.$(floorplan_hash).stamp
 place: $(RESULTS)/place.$(place_hash).stamp
 cts: $(RESULTS)/cts.$(cts_hash).stamp
+grt: $(RESULTS)/grt.$(grt_hash).stamp
 route: $(RESULTS)/route.$(route_hash).stamp
 eco: $(RESULTS)/eco.$(eco_hash).stamp
 final: $(RESULTS)/final.$(final_hash).stamp
@@ -46,32 +48,38 @@ $(RESULTS)/synth.$(synth_hash).stamp:
 	touch $@
 
 $(RESULTS)/floorplan.$(floorplan_hash).stamp: | $(RESULTS)/synth.$(synth_hash).stamp
-	rm -f $(RESULTS)/floorplan.*.stamp $(RESULTS)/place.*.stamp $(RESULTS)/cts.*.stamp $(RESULTS)/route.*.stamp $(RESULTS)/eco.*.stamp $(RESULTS)/final.*.stamp
+	rm -f $(RESULTS)/floorplan.*.stamp $(RESULTS)/place.*.stamp $(RESULTS)/cts.*.stamp $(RESULTS)/grt.*.stamp $(RESULTS)/route.*.stamp $(RESULTS)/eco.*.stamp $(RESULTS)/final.*.stamp
 	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' do-floorplan
 	touch $@
 
 $(RESULTS)/place.$(place_hash).stamp: | $(RESULTS)/floorplan.$(floorplan_hash).stamp
-	rm -f $(RESULTS)/place.*.stamp $(RESULTS)/cts.*.stamp $(RESULTS)/route.*.stamp $(RESULTS)/eco.*.stamp $(RESULTS)/final.*.stamp
+	rm -f $(RESULTS)/place.*.stamp $(RESULTS)/cts.*.stamp $(RESULTS)/grt.*.stamp $(RESULTS)/route.*.stamp $(RESULTS)/eco.*.stamp $(RESULTS)/final.*.stamp
 	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' do-place
 	touch $@
 
 # the tree is built by flow/cts.tcl in place of the flow's own step, which has no hook between the
 # tree and its legalization
 $(RESULTS)/cts.$(cts_hash).stamp: | $(RESULTS)/place.$(place_hash).stamp
-	rm -f $(RESULTS)/cts.*.stamp $(RESULTS)/route.*.stamp $(RESULTS)/eco.*.stamp $(RESULTS)/final.*.stamp $(RESULTS)/4_1_cts.odb
+	rm -f $(RESULTS)/cts.*.stamp $(RESULTS)/grt.*.stamp $(RESULTS)/route.*.stamp $(RESULTS)/eco.*.stamp $(RESULTS)/final.*.stamp $(RESULTS)/4_1_cts.odb
 	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' run RUN_SCRIPT=$(PROJECT)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
 	$(ORFS) do-4_cts
 	touch $@
 
-$(RESULTS)/route.$(route_hash).stamp: | $(RESULTS)/cts.$(cts_hash).stamp
-	rm -f $(RESULTS)/route.*.stamp $(RESULTS)/eco.*.stamp $(RESULTS)/final.*.stamp
+# global route with its repair, saved on its own so that the detailed route can be judged from it
+$(RESULTS)/grt.$(grt_hash).stamp: | $(RESULTS)/cts.$(cts_hash).stamp
+	rm -f $(RESULTS)/grt.*.stamp $(RESULTS)/route.*.stamp $(RESULTS)/eco.*.stamp $(RESULTS)/final.*.stamp
 	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' do-5_1_grt
+	touch $@
+
+$(RESULTS)/route.$(route_hash).stamp: | $(RESULTS)/grt.$(grt_hash).stamp
+	rm -f $(RESULTS)/route.*.stamp $(RESULTS)/eco.*.stamp $(RESULTS)/final.*.stamp
 	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # the eco writes the database that the flow's fill step would copy, so the final stage starts at the report
 $(RESULTS)/eco.$(eco_hash).stamp: | $(RESULTS)/route.$(route_hash).stamp
 	rm -f $(RESULTS)/eco.*.stamp $(RESULTS)/final.*.stamp
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
@@ -100,7 +108,7 @@ views: final
 .PHONY: cts-report route-report final-report stage-report
 cts-report: cts
 	$(MAKE) stage-report STAGE=4_cts PARASITICS=placement
-route-report: route
+route-report: grt
 	$(MAKE) stage-report STAGE=5_1_grt PARASITICS=global_routing
 final-report: final
 	$(MAKE) stage-report STAGE=6_final PARASITICS=$(RESULTS)/6_final.spef

@@ -150,6 +150,11 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
 }
 
+# registers on port paths near the mean arrival, by flow/port_skew.tcl
+source $::env(FLOW_DIR)/port_skew.tcl
+balance_port_registers core_clk WC $::env(PORT_SKEW_TARGET_PS)
+balance_port_registers cfg_clk WC $::env(PORT_SKEW_TARGET_PS)
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)

@@ -4,13 +4,10 @@ load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# routed parasitics
+# routed parasitics, extracted by flow/eco_extract.tcl in a session of its own
 # the platform has one rule set, so both corners read the same SPEF. Each corner reads it on its own,
 # since a SPEF read once annotates the first corner only.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_4_eco_in.spef
-write_spef $spef
 # nets that the repair changes are estimated from placement, the rest keep the extracted values
 estimate_parasitics -placement
 foreach corner {WC BC} {
@@ -51,6 +48,7 @@ foreach inst [$block getInsts] {
 # fillers go out so that new cells find room. Cells that the repair leaves alone stay locked during
 # legalization, so only new and resized cells move.
 remove_fillers
+source $::env(FLOW_DIR)/grt_layers.tcl
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
@@ -91,12 +89,40 @@ foreach inst [$block getInsts] {
     dict set changed_nets [$net getName] $net
   }
 }
+# neighbours of new and changed cells in their rows: the router computes their pin access again, and a
+# pin of an untouched net beside a new cell can be left without access (DRT-1231) while the net keeps its
+# old wire, so their nets are routed again as well
+set reach [expr {round($::env(ECO_NEIGHBOUR_UM) * [$block getDbUnitsPerMicron])}]
+set spans [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+  set box [$inst getBBox]
+  dict lappend spans [$box yMin] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+}
+set neighbour_nets 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {![dict exists $spans [$box yMin]]} continue
+  foreach span [dict get $spans [$box yMin]] {
+    lassign $span x0 x1
+    if {[$box xMax] < $x0 || [$box xMin] > $x1} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $changed_nets [$net getName]]} continue
+      dict set changed_nets [$net getName] $net
+      incr neighbour_nets
+    }
+    break
+  }
+}
 foreach {name net} $changed_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: $new_cells new cells, $changed_cells changed, [dict size $changed_nets] nets to route again"
+puts "eco: $new_cells new cells, $changed_cells changed, [dict size $changed_nets] nets to route again, $neighbour_nets of them beside a new or changed cell"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # detailed route and fill
@@ -104,13 +130,48 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maz
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-# a pin of a net that the eco did not touch can be left without access (DRT-1231), so every signal wire then goes and
-# the nets are routed again on their guides
-if {[catch {detailed_route {*}$route_args} message]} {
-  if {![string match *DRT-1231* $message]} {
+# a pin that is still left without access (DRT-1231) names its cell: the wires of every net of that cell and of
+# its neighbours go, and the route runs again, up to ECO_ACCESS_RETRIES times. After that every signal wire
+# goes and the nets are routed again on their guides.
+proc eco_release_around {block inst_name reach} {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $inst_name"
+  }
+  set box [$inst getBBox]
+  set released 0
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
+    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
+  }
+  return $released
+}
+set routed 0
+for {set attempt 0} {$attempt <= $::env(ECO_ACCESS_RETRIES)} {incr attempt} {
+  # the error message holds only its number, so the router's output is kept to find the pin
+  set output $::env(REPORTS_DIR)/5_4_eco_route_$attempt.log
+  if {![catch {tee -file $output [list detailed_route {*}$route_args]} message]} {
+    set routed 1
+    break
+  }
+  set stream [open $output]
+  set text [read $stream]
+  close $stream
+  if {![string match *DRT-1231* $message] || ![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text -> inst_name]} {
     error $message
   }
-  puts "eco: $message; every signal net is routed again"
+  set released [eco_release_around $block $inst_name $reach]
+  puts "eco: $message; $released wires around $inst_name go, attempt [expr {$attempt + 1}]"
+}
+if {!$routed} {
+  puts "eco: pins still without access after $::env(ECO_ACCESS_RETRIES) retries; every signal net is routed again"
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
@@ -132,6 +193,7 @@ source $::env(FLOW_DIR)/global_connect.tcl
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_4_eco_out.spef
 write_spef $spef

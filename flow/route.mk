@@ -3,6 +3,9 @@
 # a finished wire
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_fill.tcl
 
+# global route capacity by layer
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
+
 # global route repair
 # the flow's repair after global route legalizes with no hook, and a buffer that lands on an SRAM at the
 # core edge then stops it (DPL-0036), so flow/grt_repair.tcl repairs in its place
