@@ -4,6 +4,8 @@ export CLOCK_BALANCE_BUFFER = BUFx2_ASAP7_75t_L
 export CLOCK_BALANCE_PS = 10
 # 60 ps at FF is the least lead that keeps the 50 ps SRAM hold without buffers, and 10 ps more covers routing
 export SRAM_CLOCK_LEAD_PS = 70
+# moves up the tree overshot the lead to 98 ps in run final-3
+export SRAM_CLOCK_LEAD_TRIM_PS = 10
 # registers on port paths are held within this of the mean arrival at SS after the tree; sign-off allows
 # 50 ps (5% of the period), and routing moved the arrivals of run final-1 by up to 12 ps
 export PORT_SKEW_TARGET_PS = 35

@@ -150,6 +150,31 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
 }
 
+# SRAM clock lead trim
+# a move skips whole tree levels and can leave a lead far above the target, and every picosecond over it
+# needs hold delay on the 256 read data bits of the bank. A balance buffer goes ahead of the SRAM buffer
+# while the lead stays above the target by more than SRAM_CLOCK_LEAD_TRIM_PS.
+for {set round 0} {$round < 6} {incr round} {
+  set trimmed 0
+  foreach {sram buffer} $sram_buffers {
+    set lead [sram_clock_lead $sram BC $launch_registers($sram)]
+    if {$lead <= $::env(SRAM_CLOCK_LEAD_PS) + $::env(SRAM_CLOCK_LEAD_TRIM_PS)} continue
+    set input [$buffer findITerm A]
+    set name [$buffer getName]_trim_$round
+    lassign [$buffer getLocation] x y
+    insert_buffer -buffer_cell $::env(CLOCK_BALANCE_BUFFER) -net [[$input getNet] getName] \
+      -load_pins [list [get_pins [$buffer getName]/A]] -buffer_name $name \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    puts [format "cts: %s clock lead %.1f ps at BC, %s added" $sram $lead $name]
+    incr trimmed
+  }
+  if {!$trimmed} break
+  estimate_parasitics -placement
+}
+foreach {sram buffer} $sram_buffers {
+  puts [format "cts: %s clock lead %.1f ps at BC" $sram [sram_clock_lead $sram BC $launch_registers($sram)]]
+}
+
 # registers on port paths near the mean arrival, by flow/port_skew.tcl
 source $::env(FLOW_DIR)/port_skew.tcl
 balance_port_registers core_clk WC $::env(PORT_SKEW_TARGET_PS)
@@ -163,7 +188,13 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_1_cts_tree.sdc
 
 # timing repair
-repair_timing_helper
+# the platform bars every cell with xp in its name, the HB delay cells among them, so hold repair took
+# plain buffers, about 1.5 for each failing endpoint in run final-3. The delay cells are freed for hold
+# repair alone.
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells */HB*xp67*]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells */HB*xp67*]
 detailed_placement
 check_placement
 source $::env(FLOW_DIR)/global_connect.tcl

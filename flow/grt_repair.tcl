@@ -49,7 +49,9 @@ proc legalize {report} {
 estimate_parasitics -global_routing
 repair_design_helper
 legalize congestion_post_repair_design.rpt
-repair_timing_helper
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells */HB*xp67*]
+repair_timing_helper -hold
 legalize congestion_post_repair_timing.rpt
 
 # hold after legalization
@@ -57,6 +59,7 @@ legalize congestion_post_repair_timing.rpt
 # so hold is repaired once more on the legalized wiring
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_dont_use [get_lib_cells */HB*xp67*]
 legalize congestion_post_repair_hold.rpt
 check_placement
 source $::env(FLOW_DIR)/global_connect.tcl
