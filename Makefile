@@ -222,10 +222,11 @@ checks-cases: scan-shift
 
 # the whole sign-off of the final layout, then the own checks on it, where the placed cells are held to
 # the requirements' figure of about 50,000 within 10%. Every step runs, and the target fails if any failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 .PHONY: signoff
 signoff: final views
 	status=0; \
-	signoff run signoff/zinnia_vrf.toml || status=1; \
+	signoff run signoff/zinnia_vrf.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks CHECK_STAGE=6_final CELL_RATIO_LIMIT=1.1 || status=1; \
 	exit $$status
 

@@ -50,6 +50,11 @@ estimate_parasitics -global_routing
 repair_design_helper
 legalize congestion_post_repair_design.rpt
 repair_timing_helper -setup
+
+# hold with a wider margin than the tree stage's
+# the worst hold fell from +3.0 ps on global-route parasitics to -16.0 ps after detailed route and extraction
+# (run final-3), and every buffer that the eco adds sends its neighbours' nets through the router again
+set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing_helper -hold
 legalize congestion_post_repair_timing.rpt

@@ -13,3 +13,5 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 # the flow unsets the platform's macro halo before global route, so the repair reads a copy
 export SRAM_CELL_HALO = $(MACRO_ROWS_HALO_Y)
+# hold margin of the repair after global route
+export GRT_HOLD_SLACK_MARGIN = 12
