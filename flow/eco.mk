@@ -11,3 +11,5 @@ export ECO_SLEW_MARGIN = 10
 export ECO_NEIGHBOUR_UM = 1.0
 # each pin still left without access sends the wires around its cell and one more route
 export ECO_ACCESS_RETRIES = 3
+# every signal net is routed again, in place of the incremental route
+export ECO_FULL_REROUTE = 1

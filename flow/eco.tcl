@@ -153,8 +153,15 @@ proc eco_release_around {block inst_name reach} {
   }
   return $released
 }
+# ECO_FULL_REROUTE=1 sends every signal net through the router again from the start. The eco of run final-3
+# met DRT-1231 in the third pass of every incremental route, each time at other pins, while the full route of
+# the same layout had met none.
 set routed 0
-for {set attempt 0} {$attempt <= $::env(ECO_ACCESS_RETRIES)} {incr attempt} {
+set attempts $::env(ECO_ACCESS_RETRIES)
+if {$::env(ECO_FULL_REROUTE)} {
+  set attempts -1
+}
+for {set attempt 0} {$attempt <= $attempts} {incr attempt} {
   # the error message holds only its number, so the router's output is kept to find the pin
   set output $::env(REPORTS_DIR)/5_4_eco_route_$attempt.log
   if {![catch {tee -file $output [list detailed_route {*}$route_args]} message]} {
@@ -171,7 +178,7 @@ for {set attempt 0} {$attempt <= $::env(ECO_ACCESS_RETRIES)} {incr attempt} {
   puts "eco: $message; $released wires around $inst_name go, attempt [expr {$attempt + 1}]"
 }
 if {!$routed} {
-  puts "eco: pins still without access after $::env(ECO_ACCESS_RETRIES) retries; every signal net is routed again"
+  puts "eco: every signal net is routed again"
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
