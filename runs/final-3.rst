@@ -1,0 +1,58 @@
+Second full pass
+================
+
+The RTL of commit ``fa77da1`` was taken from an empty build folder to GDS with the flow of commit ``2cff250``, every
+stage by ``make`` on 14 threads (``synth`` to ``route`` in one checkout, ``eco``, ``final``, ``views`` and ``signoff`` in a
+second checkout on the same build folder, see below). Three changes aimed at the router's violations of
+``final-1``, which lay mostly on M2 and M3 in the SRAM pin channels and the middle band:
+
+- the SRAM row keep-out beside the pin and back edges grew from 2.16 um to 4.32 um, since every M4 track of a pin
+  edge carries a pin and the pins' escapes then meet no cell pins,
+- global route reserves 0.5 of M2, 0.4 of M3, 0.3 of M4 and 0.15 above, in place of the platform's 0.25 on every layer,
+- and global route is a stage of its own, so that the detailed route starts from a saved database.
+
+The tree stage also holds the core_clk registers on port paths within 35 ps of the mean arrival at SS
+(flow/port_skew.tcl), and the eco extracts in a session of its own and routes the nets of the neighbours of its new
+cells again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Figures
+   * - Synthesis
+     - 90,672
+     - 23,329.5 um2 with SRAMs
+   * - Placement
+     - 90,510
+     - start utilization 56.03% (floorplan check), SLVT 5.07%, 12,233 um2 of cells without SRAMs and taps
+   * - Clock tree
+     - 103,126
+     - 10,241 hold buffers for 6,992 endpoints; 41 buffers put 930 core_clk port registers within 31.7 ps of the mean
+       at SS (69.3 ps before); cfg_clk balanced with 19 buffers (mean arrival at SS 404.2 and 399.4 ps); SRAM clock lead
+       at FF 65.3 to 93.4 ps
+   * - Global route
+     - 105,042
+     - no overflow (M2 44.2%, M3 39.5%, M4 40.6%, M5 18.2%, M6 22.7%, M7 5.4%); 1,904 hold buffers;
+       setup +10.4 ps, hold +3.0 ps on global-route parasitics
+   * - Detailed route
+     - FILL
+     - 0 violations after seven iterations (22,166, 1,928, 1,090, 31, 1, 1, 0), 817,189 um of wire, 68 minutes,
+       peak 40.2 GB
+   * - Eco
+     - 106,349
+     - on its own extraction: setup +7.8 ps, hold -16.0 ps (187 endpoints), 27 slew misses before; 1,307 cells added
+       (hold buffers, 8 slew buffers); setup +10.3 ps, hold -1.4 ps (2 endpoints), no slew miss after; full route
+       again, 0 violations after seven passes (22,565 to 0), 820,566 um of wire, 58 minutes, peak 39.9 GB; no antenna
+       violation
+
+The first pass of the router left 22,166 violations against 26,149 in ``final-1``, and took 19 minutes instead of 32.
+The second pass brought them to 1,928, and the route was clean after seven passes in 64 minutes.
+
+The eco first routed its 10,846 changed nets incrementally (commit ``2cff250``). That route stopped with DRT-1231 in
+its third pass, at the D pin of a result register of tile 0. The retry, with the wires around that
+cell released, stopped the same way 45 minutes later at two other pins (a scan enable and a scan input). The eco
+was then run again from the start with every signal net routed again (``ECO_FULL_REROUTE``, commit ``dc6003d``, run
+in a checkout of ``2cff250`` with the eco files of ``dc6003d`` and the Makefile of ``bd80740``), which met no DRT-1231, as the full route of the same layout had not.
+The two failed routes took 100 minutes.

@@ -13,9 +13,9 @@ The SRAMs stand in two rows of four, pins facing the tile channels where the eng
 map registers and sample writer are in the west column and the symbol FIFO in the east column. The picture shows the
 upper routing layers of the routed layout: the vertical M7 bundles in the two pin channels carry the banks' buses.
 
-**Not signed off.** The whole sign-off of the first full pass after its eco (run `final-2`) leaves seven checks open on
-the rows of `signoff/pending` and fails `record`, whose hold figure the eco moved. The layout keeps the violations of
-the router's first pass.
+**Not signed off.** The second full pass (run `final-3`, `runs/final-3.rst`) routes clean: the router ends with no
+violation, and so does the full route of its eco. Its whole sign-off had not ended when this README was written, so the
+figures below are still those of run `final-2`, whose layout kept the violations of the router's first pass.
 
 ## Targets
 
@@ -64,25 +64,26 @@ Closed:
 - Own checks on the final layout: four-state reset simulation (no unknown control output in 48 cycles), scan shift
   through all 16 chains, design figures. Each is seen to fail on its bad input in `tests/cases/`.
 - Coverage is judged in CI.
+- A bench check bounds the bank-conflict stall of a held op to one cycle in every run (design review DR8).
+- The registers on port paths are held near the mean clock arrival after the tree (flow/port_skew.tcl): 930 core_clk
+  port registers within 31.7 ps at SS after the tree of `final-3`, 69.3 ps before.
 
 Open:
-- Routing. The router's first pass leaves about 26,000 violations, mostly on M2 in the two SRAM pin channels and the
-  middle band, and its later passes take hours at this density (`runs/route-2.rst`, `runs/final-1.rst`). The layouts
-  of `final-1` and `final-2` were routed with the first pass only, outside `make`, so DRC, LVS and the routing check
-  fail on them.
-- The eco stage met DRT-1231 on a net that it had not touched, and its fallback routes every signal net again, which
-  under the first-pass cap left more violations than before (`runs/final-2.rst`). 37 wires of its database are
-  missing from the GDS, since it wrote the database after its closing extraction; the order is fixed but not yet run.
-- `record` failed in the whole run of `final-2`, because the eco moved hold. runs/signoff.csv was then renewed for the
-  slack figures with `signoff run --only slack --record`, and no whole run has been made since.
-- Port registers at SS (61 ps from the mean arrival) and VSS drop (3.16%).
-- Placed cell count against the requirements' figure of about 50,000. The locked planned size (`cells` in
-  `signoff/zinnia_vrf.limits.toml`) is 100,000, twice that figure.
+- The whole sign-off of `final-3`. Its layout was routed clean by `make` (keep-outs of 4.32 um beside the SRAM pin
+  edges, global-route capacity reserved on M2 to M4), and its eco added 1,307 cells and routed every signal net again,
+  with no violation. The eco's own timing reads setup +10.3 ps and hold -1.4 ps at 2 endpoints (`runs/final-3.rst`).
+- The eco's incremental route met DRT-1231 in its third pass at other pins on each try, so the eco now routes every
+  signal net again (about an hour). The worst hold fell from +3.0 ps at global route to
+  -16.0 ps after the detailed route, so global route now repairs hold to 12 ps (not yet run in a full pass).
+- Static drop on VSS (3.17% in `final-2`): the M5 straps are now every 7.2 um (not yet run in a full pass).
+- Placed cells: 90,510 placed and 106,349 after the eco in `final-3`, against the requirements' figure of about
+  50,000. The tree put 10,241 hold buffers in; trimming the SRAM clock leads and freeing the HB delay cells cut that to
+  6,297 in a trial (`runs/tree-1.rst`), not yet run through routing. The locked planned size (`cells` in
+  `signoff/zinnia_vrf.limits.toml`) is 100,000, twice the requirements' figure.
+- `record`: runs/signoff.csv holds figures of `final-1` and `final-2`.
 - One control mutant survives: the reset of the op port's `head_valid`. The register drains into R1 during any reset of
   the minimum width of four cycles, so no legal test can tell it apart.
-- No bench check bounds the consecutive stall cycles of one op (design review DR8), and no run writes a command two
-  cycles before a core reset, where the core reset clears the same state (DR5).
-- `make signoff` has not yet been run as one command. Its steps were run one by one for `final-1`.
+- No run writes a command two cycles before a core reset, where the core reset clears the same state (DR5).
 - The hand-off views of `final-1` were written but not read by another tool, and the Liberty models carry no derate.
 
 ## Use
@@ -92,7 +93,7 @@ sign-off (lock, design, bench, coverage, mutants), the flow through placement wi
 `signoff run --early` on the placed database, the floorplan check and the own checks with their bad cases.
 It took 40 to 41 minutes in two rehearsals from a fresh clone, most of it synthesis and placement on 7 threads.
 
-Stages: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, then
+Stages: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, then
 `make views` for the hand-off views and `make signoff` for the whole sign-off and the own checks on the final layout.
 A stage reruns only when the content of its inputs changes. `make cts-report`, `make route-report` and
 `make final-report` time a stage in both modes. Build results go to `build/`.
