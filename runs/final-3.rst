@@ -56,3 +56,51 @@ cell released, stopped the same way 45 minutes later at two other pins (a scan e
 was then run again from the start with every signal net routed again (``ECO_FULL_REROUTE``, commit ``dc6003d``, run
 in a checkout of ``2cff250`` with the eco files of ``dc6003d`` and the Makefile of ``bd80740``), which met no DRT-1231, as the full route of the same layout had not.
 The two failed routes took 100 minutes.
+
+Sign-off
+--------
+
+``make signoff`` ran ``make final``, ``make views``, ``signoff run signoff/zinnia_vrf.toml --record`` whole and the own
+checks as one command. The sign-off took 14 minutes to its last check and ended ``SIGNOFF FAIL`` with 21 checks
+passed. It read the pending rows of ``final-2``, so routing, LVS, electrical and the port-skew item of clocks failed
+only because nothing failed under their rows any more. The rows were then written for this layout (signoff/pending),
+and no whole run has read them yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, equiv, rtl
+     - pass: 100% of 294 lines and 130 branches, mutants 30 of 30 and 19 of 20, 20 of 20 netlist runs
+   * - placement, macros, grid, parasitics, corners, power, sdc, constrained, exceptions, goals
+     - pass: 88.57 mW at TT on the workload (51.94 mW of it in the SRAMs); 64.000 correlations per cycle
+   * - routing, lvs
+     - pass but for the stale rows: 0 violations, opens and shorts, 820,566 um of wire, 1,022,794 vias; 0 wires
+       missing from the GDS
+   * - electrical
+     - pass but for the stale row: no pin over a slew or capacitance limit, worst slew 310.7 ps at FF
+   * - slack
+     - open: setup +10.3 ps at SS (gather write-back of tile 3 into ``wd_in`` of an SRAM of tile 0), +166.7 ps at TT,
+       +228.8 ps at FF; hold -1.4 ps at FF at 2 endpoints in each mode (from ``sym_tdata[110]`` of the symbol FIFO to
+       a scan input in tile 3), +5.5 ps at SS, +5.7 ps at TT; ``shift`` setup +5.47 ns
+   * - clocks
+     - fail: clock-pin slew at TT 96.3 ps against 60 at 420 of 13,523 pins, behind the 41 BUFx2 port-register buffers
+       (up to 32 registers each); port registers within 45.3 ps of the mean at SS (957 registers), 34.2 ps at TT,
+       29.5 ps at FF; cfg_clk within 1.2 ps
+   * - ir
+     - fail: VDD 3.03% (21.2 mV), VSS 3.31% (23.2 mV), both at the leaf buffer of the sample clock of tile 0's engine
+   * - drc
+     - open: 127 markers in two rules beyond a stock block's, in 99 of 494 windows: 92 of M6.W.2 and 35 of V7.M7.EN.1,
+       at x 78 and 175 um (the two tile channels); 32,586 markers in 15 rules that stock blocks break too
+   * - record
+     - 13 figures written to runs/signoff.csv
+
+The own checks on the final layout: the four-state reset simulation passes on the RTL and on the final netlist, the
+scan shift passes through all 16 chains, and the design figures give SLVT 4.67% of 106,349 cells, utilization 56.03%
+at the start and 59.51% after the eco, and placed cells at 2.127 times the requirements' 50,000 (fail, listed).
+OpenSTA's clock latency report at SS over every clock sink gives core_clk 202.0 to 487.4 ps (the SRAM clock pins
+among the sinks) and cfg_clk 379.6 to 440.0 ps.
+
+Not run: the stage reports of flow/report_stage.tcl on this layout (so no routed SRAM clock lead), and a whole sign-off
+with the rows of this layout. The views were written and not read by another tool.
