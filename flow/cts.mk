@@ -9,6 +9,8 @@ export SRAM_CLOCK_LEAD_TRIM_PS = 10
 # registers on port paths are held within this of the mean arrival at SS after the tree; sign-off allows
 # 50 ps (5% of the period), and routing moved the arrivals of run final-1 by up to 12 ps
 export PORT_SKEW_TARGET_PS = 35
+# registers behind one port-register buffer
+export PORT_SKEW_FANOUT = 8
 
 # timing repair after the tree
 # SDC_FILE is unset after the floorplan

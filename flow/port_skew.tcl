@@ -64,13 +64,26 @@ proc port_skew_round {clock corner target round} {
     $clock $corner $round $mean [llength $::port_skew_registers($clock)] $worst [llength $early] [llength $late]]
   set changed 0
 
-  # early registers: one buffer a leaf net, ahead of all its early registers
+  # early registers: one buffer for each group of up to PORT_SKEW_FANOUT neighbouring early registers of a leaf net
+  # one buffer ahead of all early registers of a leaf net drove up to 32 of them in run final-3, and 420 clock pins
+  # missed the 60 ps slew limit at TT
   set by_net [dict create]
   foreach register $early {
-    set net [[[sta::sta_to_db_inst [get_cells $register]] findITerm CLK] getNet]
-    dict lappend by_net [$net getName] $register
+    set inst [sta::sta_to_db_inst [get_cells $register]]
+    lassign [$inst getLocation] x y
+    dict lappend by_net [[[$inst findITerm CLK] getNet] getName] [list $x $y $register]
   }
-  dict for {net registers} $by_net {
+  set groups {}
+  dict for {net placed} $by_net {
+    set registers {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $placed]] {
+      lappend registers [lindex $entry 2]
+    }
+    for {set first 0} {$first < [llength $registers]} {incr first $::env(PORT_SKEW_FANOUT)} {
+      lappend groups $net [lrange $registers $first [expr {$first + $::env(PORT_SKEW_FANOUT) - 1}]]
+    }
+  }
+  foreach {net registers} $groups {
     set pins {}
     foreach register $registers {
       lappend pins [get_pins $register/CLK]
