@@ -64,7 +64,9 @@ Sign-off
 checks as one command. The sign-off took 14 minutes to its last check and ended ``SIGNOFF FAIL`` with 21 checks
 passed. It read the pending rows of ``final-2``, so routing, LVS, electrical and the port-skew item of clocks failed
 only because nothing failed under their rows any more. The rows were then written for this layout (signoff/pending),
-and no whole run has read them yet.
+and a second whole run on the same layout (``signoff run signoff/zinnia_vrf.toml``, 13 minutes) ended
+``SIGNOFF OPEN``: 25 checks passed, ``slack``, ``clocks``, ``ir`` and ``drc`` were open on those rows with the same
+figures, and ``record`` passed 15 of 15 figures against runs/signoff.csv.
 
 .. list-table::
    :header-rows: 1
@@ -102,5 +104,4 @@ at the start and 59.51% after the eco, and placed cells at 2.127 times the requi
 OpenSTA's clock latency report at SS over every clock sink gives core_clk 202.0 to 487.4 ps (the SRAM clock pins
 among the sinks) and cfg_clk 379.6 to 440.0 ps.
 
-Not run: the stage reports of flow/report_stage.tcl on this layout (so no routed SRAM clock lead), and a whole sign-off
-with the rows of this layout. The views were written and not read by another tool.
+Not run: the stage reports of flow/report_stage.tcl on this layout, so there is no routed SRAM clock lead. The views were written and not read by another tool.

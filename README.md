@@ -13,17 +13,18 @@ The SRAMs stand in two rows of four, pins facing the tile channels where the eng
 map registers and sample writer are in the west column and the symbol FIFO in the east column. The picture shows the
 upper routing layers of the routed layout: the vertical M7 bundles in the two pin channels carry the banks' buses.
 
-**Not signed off.** The second full pass (run `final-3`) routes clean, and its whole sign-off, made by `make signoff`
-as one command, ends `SIGNOFF FAIL` with 21 checks passed. Routing, LVS and the electrical and port-skew checks now
-pass, and their pending rows were left from `final-2`, which made them fail as stale. The misses that remain are listed
-in `signoff/pending`: hold at FF by 1.4 ps at two endpoints, clock-pin slew at TT behind the port-register buffers,
-static drop on both rails, 127 DRC markers in two rules, and the placed cell count.
+**Not signed off.** The second full pass (run `final-3`) routes clean. Its whole sign-off ends `SIGNOFF OPEN`: 25 checks
+pass, and `slack`, `clocks`, `ir` and `drc` fail only on the rows of `signoff/pending`. The misses are hold at FF by
+1.4 ps at two endpoints, clock-pin slew at TT behind the port-register buffers, static drop on both rails, and 127 DRC
+markers in two rules. The placed cell count (2.13 times the requirements' figure) fails the project's own check.
 
 ## Targets
 
 Figures come from run `final-3` (`runs/final-3.rst`): RTL of commit `fa77da1`, layout by `make` with the flow of commit
 `2cff250` and the eco of `dc6003d`, sign-off by `make signoff` (`signoff run signoff/zinnia_vrf.toml --record`) unless
-another source is named. Figures through an SRAM rest on its typical-only Liberty and are estimates.
+another source is named. The verdict is that of a second whole run on the same layout with the pending rows of
+`final-3` (`signoff run signoff/zinnia_vrf.toml`), whose figures equal the first's. Figures through an SRAM rest on its
+typical-only Liberty and are estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -45,7 +46,7 @@ another source is named. Figures through an SRAM rest on its typical-only Libert
 | DRC | clean | 127 markers in two rules beyond a stock block's, in 99 of 494 windows | missed, listed |
 | Coverage | 90% lines and branches | 100% of 294 lines, 100% of 130 branches | met |
 | Mutants | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks passed; routing, LVS and electrical fail only on stale pending rows, clocks and IR on listed misses too | not signed off |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed, 4 open on the pending rows, `record` passed | not signed off |
 
 ## State
 
@@ -72,13 +73,11 @@ Closed:
   port registers within 31.7 ps at SS after the tree of `final-3`, 69.3 ps before.
 
 Open:
-- A whole sign-off run with the pending rows of `final-3`. The run of `final-3` read the rows of `final-2`, so routing,
-  LVS, electrical and the port-skew item failed as stale, and the new misses (clock-pin slew, drop on VDD) were not
-  yet listed.
 - Hold at FF, -1.4 ps at two endpoints in each mode. The eco's own timing read the same. Global route now repairs hold
   to 12 ps, so that the eco has less to add (not yet run in a full pass).
 - Clock-pin slew at TT. The 41 port-register buffers of flow/port_skew.tcl are BUFx2 cells driving up to 32 registers
-  each, and 420 clock pins behind them reach 96.3 ps against 60.
+  each, and 420 clock pins behind them reach 96.3 ps against 60. The buffers now drive at most 8 neighbouring
+  registers each (commit `e35508f`), which no full pass has run yet.
 - Static drop, VDD 3.03% and VSS 3.31%, at a clock leaf buffer in tile 0. The M5 straps are now every 7.2 um (commit
   `4abb161`), which no full pass has run yet.
 - DRC: 92 markers of M6.W.2 and 35 of V7.M7.EN.1 in the two tile channels, not yet traced to their shapes.
