@@ -83,7 +83,8 @@ Open:
 - DRC: 92 markers of M6.W.2 and 35 of V7.M7.EN.1 in the two tile channels, not yet traced to their shapes.
 - Placed cells: 106,349 after the eco, 2.13 times the requirements' figure of about 50,000. The tree added 10,241 hold
   buffers; trimming the SRAM clock leads and freeing the HB delay cells cut that to 6,297 in a trial
-  (`runs/tree-1.rst`). The locked planned size (`cells` in `signoff/zinnia_vrf.limits.toml`) is 100,000, twice the
+  (`runs/tree-1.rst`), and with hold repaired to 12 ps after global route the count there fell from 105,042 to
+  102,917 (`runs/route-3.rst`), neither yet routed. The locked planned size (`cells` in `signoff/zinnia_vrf.limits.toml`) is 100,000, twice the
   requirements' figure.
 - The eco's incremental route met DRT-1231 in its third pass at other pins on each try, so the eco now routes every
   signal net again, which takes about an hour.
