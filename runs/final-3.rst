@@ -94,7 +94,8 @@ figures, and ``record`` passed 15 of 15 figures against runs/signoff.csv.
      - fail: VDD 3.03% (21.2 mV), VSS 3.31% (23.2 mV), both at the leaf buffer of the sample clock of tile 0's engine
    * - drc
      - open: 127 markers in two rules beyond a stock block's, in 99 of 494 windows: 92 of M6.W.2 and 35 of V7.M7.EN.1,
-       at x 78 and 175 um (the two tile channels); 32,586 markers in 15 rules that stock blocks break too
+       each 54 nm wide and 1.54 um tall, at the M5 strap positions under the M8 straps (the M6 and M7 pads of the grid's
+       stacks from M5 to M8); 32,586 markers in 15 rules that stock blocks break too
    * - record
      - 13 figures written to runs/signoff.csv
 

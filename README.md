@@ -80,7 +80,9 @@ Open:
   registers each (commit `e35508f`), which no full pass has run yet.
 - Static drop, VDD 3.03% and VSS 3.31%, at a clock leaf buffer in tile 0. The M5 straps are now every 7.2 um (commit
   `4abb161`), which no full pass has run yet.
-- DRC: 92 markers of M6.W.2 and 35 of V7.M7.EN.1 in the two tile channels, not yet traced to their shapes.
+- DRC: 92 markers of M6.W.2 and 35 of V7.M7.EN.1, at the M5 strap positions under the M8 straps, where the grid's
+  stacks from M5 to M8 drew M6 and M7 pads 1.5 um tall. The grid now joins M6 to M8 by M7 straps (commit `e8e680c`),
+  which no full pass has run yet.
 - Placed cells: 106,349 after the eco, 2.13 times the requirements' figure of about 50,000. The tree added 10,241 hold
   buffers; trimming the SRAM clock leads and freeing the HB delay cells cut that to 6,297 in a trial
   (`runs/tree-1.rst`), and with hold repaired to 12 ps after global route the count there fell from 105,042 to
