@@ -77,7 +77,8 @@ Open:
   to 12 ps, so that the eco has less to add (not yet run in a full pass).
 - Clock-pin slew at TT. The 41 port-register buffers of flow/port_skew.tcl are BUFx2 cells driving up to 32 registers
   each, and 420 clock pins behind them reach 96.3 ps against 60. The buffers now drive at most 8 neighbouring
-  registers each (commit `e35508f`), which no full pass has run yet.
+  registers each (commit `e35508f`). The tree of the third pass holds 957 port registers within 40.5 ps of the mean at
+  SS with 123 such buffers (`runs/tree-2.rst`); its clock-pin slew at TT was not measured.
 - Static drop, VDD 3.03% and VSS 3.31%, at a clock leaf buffer in tile 0. The M5 straps are now every 7.2 um (commit
   `4abb161`), which no full pass has run yet.
 - DRC: 92 markers of M6.W.2 and 35 of V7.M7.EN.1, at the M5 strap positions under the M8 straps, where the grid's
