@@ -104,6 +104,52 @@ views: final
 	cp $(RESULTS)/6_final.gds $(VIEWS)/zinnia_vrf.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/zinnia_vrf.v
 
+# the views as another tool reads them: the LEF on the routed database's technology, the netlist's ports, and
+# the timing models in OpenSTA under a top and in Yosys. VIEWS_CHECK_DIR names another folder of views.
+VIEWS_CHECK_DIR ?= $(VIEWS)
+VIEWS_CHECK_OUT ?= $(PROJECT)/build/checks/views
+.PHONY: views-check views-check-run views-check-cases
+views-check-run:
+	rm -rf $(VIEWS_CHECK_OUT)
+	mkdir -p $(VIEWS_CHECK_OUT)
+	status=0; \
+	for corner in ss ff; do \
+		yosys -q -l $(VIEWS_CHECK_OUT)/yosys_$$corner.log -p "read_liberty -lib $(VIEWS_CHECK_DIR)/zinnia_vrf_$$corner.lib; \
+			write_verilog -blackboxes $(VIEWS_CHECK_OUT)/zinnia_vrf_$${corner}_yosys.v" || status=1; \
+	done; \
+	VIEWS_PART=layout VIEWS_DIR=$(VIEWS_CHECK_DIR) VIEWS_DB=$(RESULTS)/6_final.odb \
+		openroad -no_init -exit $(PROJECT)/scripts/check_views.tcl || status=1; \
+	VIEWS_PART=timing VIEWS_DIR=$(VIEWS_CHECK_DIR) VIEWS_YOSYS_SS=$(VIEWS_CHECK_OUT)/zinnia_vrf_ss_yosys.v \
+		VIEWS_YOSYS_FF=$(VIEWS_CHECK_OUT)/zinnia_vrf_ff_yosys.v sta -no_init -exit $(PROJECT)/scripts/check_views.tcl || status=1; \
+	exit $$status
+views-check: views
+	$(MAKE) views-check-run
+
+# each bad folder of views holds the good views but one file, and must fail the check named here
+VIEWS_CASES := $(PROJECT)/build/checks/views_cases
+views-check-cases: views
+	rm -rf $(VIEWS_CASES)
+	mkdir -p $(VIEWS_CASES)/ff_from_ss $(VIEWS_CASES)/lef_missing_pin
+	for case in ff_from_ss lef_missing_pin; do \
+		for file in $(VIEWS)/zinnia_vrf.lef $(VIEWS)/zinnia_vrf.v $(VIEWS)/zinnia_vrf_ss.lib $(VIEWS)/zinnia_vrf_ff.lib; do \
+			ln -s $$file $(VIEWS_CASES)/$$case/; \
+		done; \
+	done
+	rm $(VIEWS_CASES)/ff_from_ss/zinnia_vrf_ff.lib
+	sed -f $(PROJECT)/tests/cases/views_ff_from_ss.sed $(VIEWS)/zinnia_vrf_ss.lib > $(VIEWS_CASES)/ff_from_ss/zinnia_vrf_ff.lib
+	rm $(VIEWS_CASES)/lef_missing_pin/zinnia_vrf.lef
+	sed -f $(PROJECT)/tests/cases/views_lef_missing_pin.sed $(VIEWS)/zinnia_vrf.lef > $(VIEWS_CASES)/lef_missing_pin/zinnia_vrf.lef
+	! cmp -s $(VIEWS)/zinnia_vrf.lef $(VIEWS_CASES)/lef_missing_pin/zinnia_vrf.lef
+	! $(MAKE) views-check-run VIEWS_CHECK_DIR=$(VIEWS_CASES)/ff_from_ss VIEWS_CHECK_OUT=$(VIEWS_CASES)/ff_from_ss/out \
+		> $(VIEWS_CASES)/ff_from_ss.log 2>&1
+	grep -q "^CHECK corner_order FAIL" $(VIEWS_CASES)/ff_from_ss.log
+	grep -q "^views check timing: [0-9]* passed, 1 failed" $(VIEWS_CASES)/ff_from_ss.log
+	! $(MAKE) views-check-run VIEWS_CHECK_DIR=$(VIEWS_CASES)/lef_missing_pin VIEWS_CHECK_OUT=$(VIEWS_CASES)/lef_missing_pin/out \
+		> $(VIEWS_CASES)/lef_missing_pin.log 2>&1
+	grep -q "^CHECK lef_ports FAIL database against LEF: 1 only in database: op_valid$$" $(VIEWS_CASES)/lef_missing_pin.log
+	grep -q "^views check layout: [0-9]* passed, 1 failed" $(VIEWS_CASES)/lef_missing_pin.log
+	@echo "views check cases: 2 of 2 failed as intended"
+
 # timing, clock and cell figures of a stage, in both modes at SS and FF, and the clock slew at TT
 .PHONY: cts-report route-report final-report stage-report
 cts-report: cts
@@ -228,6 +274,7 @@ signoff: final views
 	status=0; \
 	signoff run signoff/zinnia_vrf.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks CHECK_STAGE=6_final CELL_RATIO_LIMIT=1.1 || status=1; \
+	$(MAKE) views-check views-check-cases || status=1; \
 	exit $$status
 
 # testbench, coverage and mutants through sign-off, on the RTL alone

@@ -146,6 +146,15 @@ if {$voltage_maps eq ""} {
 if {![regsub {(\n\s*nom_voltage\s*:[^\n]*\n)} $text "\\1$voltage_maps" text]} {
   error "views: no place for the voltage maps in $liberty"
 }
+
+# area: write_timing_model gives the cells' area, and a top places the block by its footprint, which is the
+# die of the abstract LEF
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set footprint [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
+if {[regsub -all {(\n\s*area\s*:\s*)[0-9.eE+-]+[ \t]*;?} $text "\\1$footprint;" text] != 1} {
+  error "views: not one area line in $liberty"
+}
 set liberty_file [open $liberty w]
 puts -nonewline $liberty_file $text
 close $liberty_file
