@@ -94,8 +94,12 @@ Open:
 - One control mutant survives: the reset of the op port's `head_valid`. The register drains into R1 during any reset of
   the minimum width of four cycles, so no legal test can tell it apart.
 - No run writes a command two cycles before a core reset, where the core reset clears the same state (DR5).
-- The hand-off views of `final-3` were written by `make views` but not read by another tool, and the Liberty models
-  carry no derate.
+- The hand-off views are read by another tool in `make views-check` (scripts/check_views.tcl): the LEF on the routed
+  database's technology, the netlist's ports, and both timing models linked under a top in OpenSTA and read by
+  Yosys. On the views of `final-3` it passed 17 of 19 checks and failed the area of both models, which carried
+  the cells' area (25,847.637 um2) in place of the footprint; `make views` now writes the footprint, which no full
+  pass has run yet. Its two bad cases (`tests/cases/views_*.sed`) fail as intended. The SDCs, the SPEF and the
+  GDS of the views are not read by it, and the Liberty models carry no derate.
 
 ## Use
 
