@@ -2,7 +2,13 @@
 # the flow's last repair saw global-route parasitics and budgets from the tree, so the routed design is
 # timed again with extracted parasitics and budgets from the routed tree, and repaired where it misses
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 5
+# the eco of run final-3 repaired hold to 5 ps, and its full route took 6.4 ps from the repaired paths
+export ECO_HOLD_MARGIN = 10
+# sign-off times TT as well, and the global route of the third pass missed hold there by 1.6 ps at 13 port
+# registers that the flow's repair at WC and BC did not see. The SRAM and the port driver models are
+# typical only, and serve TC as they are.
+export ECO_CORNERS = WC BC TC
+export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 # the routed extraction put 169 pins over the 320 ps slew limit at SS, on nets that the flow had
 # repaired on estimates
 export ECO_SLEW_MARGIN = 10

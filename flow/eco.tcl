@@ -1,16 +1,19 @@
 # run through the flow's make: make -C $FLOW_HOME ... run RUN_SCRIPT=flow/eco.tcl
+# the eco times and repairs at ECO_CORNERS, which add TC to the flow's corners: sign-off checks hold at every
+# corner, and the flow's own repairs see WC and BC only
+set ::env(CORNERS) $::env(ECO_CORNERS)
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # routed parasitics, extracted by flow/eco_extract.tcl in a session of its own
-# the platform has one rule set, so both corners read the same SPEF. Each corner reads it on its own,
+# the platform has one rule set, so every corner reads the same SPEF. Each corner reads it on its own,
 # since a SPEF read once annotates the first corner only.
 set spef $::env(RESULTS_DIR)/5_4_eco_in.spef
 # nets that the repair changes are estimated from placement, the rest keep the extracted values
 estimate_parasitics -placement
-foreach corner {WC BC} {
+foreach corner $::env(ECO_CORNERS) {
   read_spef -corner $corner $spef
 }
 
@@ -27,6 +30,10 @@ proc eco_slack {label} {
   set slew [sta::max_slew_violation_count]
   puts [format "eco: %s setup %.1f ps, hold %.1f ps, %d setup and %d hold endpoints failing, %d slew violations" \
     $label $setup $hold [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] $slew]
+  foreach corner $::env(ECO_CORNERS) {
+    puts [format "eco: %s %s setup %.1f ps, hold %.1f ps" $label $corner [worst_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner]]
+  }
   return [list $setup $hold $slew]
 }
 lassign [eco_slack "routed"] setup hold slew
@@ -204,7 +211,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_4_eco_out.spef
 write_spef $spef
-foreach corner {WC BC} {
+foreach corner $::env(ECO_CORNERS) {
   read_spef -corner $corner $spef
 }
 read_sdc $::env(FLOW_SDC_FILE)
