@@ -28,9 +28,10 @@ cts_hash := $(call hash,$(addprefix $(PROJECT)/flow/,cts.mk cts.tcl clock_arriva
 grt_hash := $(call hash,$(addprefix $(PROJECT)/flow/,route.mk grt_layers.tcl grt_repair.tcl global_connect.tcl),$(cts_hash))
 route_hash := $(call hash,$(addprefix $(PROJECT)/flow/,route.mk route_fill.tcl),$(grt_hash))
 eco_hash := $(call hash,$(addprefix $(PROJECT)/flow/,eco.mk eco_extract.tcl eco.tcl grt_layers.tcl global_connect.tcl),$(route_hash))
-final_hash := $(call hash,$(addprefix $(PROJECT)/flow/,final.mk),$(eco_hash))
+eco_hold_hash := $(call hash,$(addprefix $(PROJECT)/flow/,eco_hold.mk eco_hold.tcl grt_layers.tcl global_connect.tcl),$(eco_hash))
+final_hash := $(call hash,$(addprefix $(PROJECT)/flow/,final.mk),$(eco_hold_hash))
 
-.PHONY: synth floorplan place cts grt route eco final ci-place floorplan-check floorplan-check-cases place-reports clean-flow
+.PHONY: synth floorplan place cts grt route eco eco-hold final ci-place floorplan-check floorplan-check-cases place-reports clean-flow
 
 synth: $(RESULTS)/synth.$(synth_hash).stamp
 floorplan: $(RESULTS)/floorplan.$(floorplan_hash).stamp
@@ -39,6 +40,7 @@ cts: $(RESULTS)/cts.$(cts_hash).stamp
 grt: $(RESULTS)/grt.$(grt_hash).stamp
 route: $(RESULTS)/route.$(route_hash).stamp
 eco: $(RESULTS)/eco.$(eco_hash).stamp
+eco-hold: $(RESULTS)/eco_hold.$(eco_hold_hash).stamp
 final: $(RESULTS)/final.$(final_hash).stamp
 
 $(RESULTS)/synth.$(synth_hash).stamp:
@@ -48,42 +50,49 @@ $(RESULTS)/synth.$(synth_hash).stamp:
 	touch $@
 
 $(RESULTS)/floorplan.$(floorplan_hash).stamp: | $(RESULTS)/synth.$(synth_hash).stamp
-	rm -f $(RESULTS)/floorplan.*.stamp $(RESULTS)/place.*.stamp $(RESULTS)/cts.*.stamp $(RESULTS)/grt.*.stamp $(RESULTS)/route.*.stamp $(RESULTS)/eco.*.stamp $(RESULTS)/final.*.stamp
+	rm -f $(RESULTS)/floorplan.*.stamp $(RESULTS)/place.*.stamp $(RESULTS)/cts.*.stamp $(RESULTS)/grt.*.stamp $(RESULTS)/route.*.stamp $(RESULTS)/eco.*.stamp $(RESULTS)/eco_hold.*.stamp $(RESULTS)/final.*.stamp
 	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' do-floorplan
 	touch $@
 
 $(RESULTS)/place.$(place_hash).stamp: | $(RESULTS)/floorplan.$(floorplan_hash).stamp
-	rm -f $(RESULTS)/place.*.stamp $(RESULTS)/cts.*.stamp $(RESULTS)/grt.*.stamp $(RESULTS)/route.*.stamp $(RESULTS)/eco.*.stamp $(RESULTS)/final.*.stamp
+	rm -f $(RESULTS)/place.*.stamp $(RESULTS)/cts.*.stamp $(RESULTS)/grt.*.stamp $(RESULTS)/route.*.stamp $(RESULTS)/eco.*.stamp $(RESULTS)/eco_hold.*.stamp $(RESULTS)/final.*.stamp
 	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' do-place
 	touch $@
 
 # the tree is built by flow/cts.tcl in place of the flow's own step, which has no hook between the
 # tree and its legalization
 $(RESULTS)/cts.$(cts_hash).stamp: | $(RESULTS)/place.$(place_hash).stamp
-	rm -f $(RESULTS)/cts.*.stamp $(RESULTS)/grt.*.stamp $(RESULTS)/route.*.stamp $(RESULTS)/eco.*.stamp $(RESULTS)/final.*.stamp $(RESULTS)/4_1_cts.odb
+	rm -f $(RESULTS)/cts.*.stamp $(RESULTS)/grt.*.stamp $(RESULTS)/route.*.stamp $(RESULTS)/eco.*.stamp $(RESULTS)/eco_hold.*.stamp $(RESULTS)/final.*.stamp $(RESULTS)/4_1_cts.odb
 	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' run RUN_SCRIPT=$(PROJECT)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
 	$(ORFS) do-4_cts
 	touch $@
 
 # global route with its repair, saved on its own so that the detailed route can be judged from it
 $(RESULTS)/grt.$(grt_hash).stamp: | $(RESULTS)/cts.$(cts_hash).stamp
-	rm -f $(RESULTS)/grt.*.stamp $(RESULTS)/route.*.stamp $(RESULTS)/eco.*.stamp $(RESULTS)/final.*.stamp
+	rm -f $(RESULTS)/grt.*.stamp $(RESULTS)/route.*.stamp $(RESULTS)/eco.*.stamp $(RESULTS)/eco_hold.*.stamp $(RESULTS)/final.*.stamp
 	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' do-5_1_grt
 	touch $@
 
 $(RESULTS)/route.$(route_hash).stamp: | $(RESULTS)/grt.$(grt_hash).stamp
-	rm -f $(RESULTS)/route.*.stamp $(RESULTS)/eco.*.stamp $(RESULTS)/final.*.stamp
+	rm -f $(RESULTS)/route.*.stamp $(RESULTS)/eco.*.stamp $(RESULTS)/eco_hold.*.stamp $(RESULTS)/final.*.stamp
 	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # the eco writes the database that the flow's fill step would copy, so the final stage starts at the report
 $(RESULTS)/eco.$(eco_hash).stamp: | $(RESULTS)/route.$(route_hash).stamp
-	rm -f $(RESULTS)/eco.*.stamp $(RESULTS)/final.*.stamp
+	rm -f $(RESULTS)/eco.*.stamp $(RESULTS)/eco_hold.*.stamp $(RESULTS)/final.*.stamp
 	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/5_4_eco.odb
 	touch $@
 
-$(RESULTS)/final.$(final_hash).stamp: | $(RESULTS)/eco.$(eco_hash).stamp
+# a second round on the eco's routed result, for hold alone, routing only the nets of new and moved cells
+$(RESULTS)/eco_hold.$(eco_hold_hash).stamp: | $(RESULTS)/eco.$(eco_hash).stamp
+	rm -f $(RESULTS)/eco_hold.*.stamp $(RESULTS)/final.*.stamp
+	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' run RUN_SCRIPT=$(PROJECT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold
+	touch $@
+
+$(RESULTS)/final.$(final_hash).stamp: | $(RESULTS)/eco_hold.$(eco_hold_hash).stamp
 	rm -f $(RESULTS)/final.*.stamp
 	$(ORFS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' do-6_final.sdc do-6_report do-gds
 	touch $@

@@ -5,3 +5,5 @@ export USE_FILL = 0
 
 # the eco stage ahead of the final report
 include $(FLOW_DIR)/eco.mk
+# and its second round, for hold alone
+include $(FLOW_DIR)/eco_hold.mk

@@ -1,0 +1,4 @@
+# second eco round on the routed database, by flow/eco_hold.tcl, with the corners, retries and neighbourhood of
+# flow/eco.mk
+# hold is repaired to this margin at every corner of ECO_CORNERS, and the round does nothing while hold meets it
+export ECO_HOLD_ROUND_MARGIN = 5

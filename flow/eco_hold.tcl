@@ -1,0 +1,155 @@
+# run through the flow's make: make -C $FLOW_HOME ... run RUN_SCRIPT=flow/eco_hold.tcl
+# a second eco round on the routed result of flow/eco.tcl (5_4_eco.odb, with its extraction 5_4_eco_out.spef):
+# hold alone is repaired at ECO_CORNERS, and only the nets of new and moved cells are routed again, so that the
+# clock nets and every other wire keep the routes that the extraction saw. The eco's full route moves the clock
+# wires, and in the third pass it left hold at BC at -11.3 ps at 2 endpoints.
+set ::env(CORNERS) $::env(ECO_CORNERS)
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco.odb 6_1_fill.sdc
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# fillers go out ahead of the parasitics, so that new cells find room: the eco connected their supply pins,
+# and removing them once the parasitics are in leaves the estimator inconsistent (EST-0104)
+remove_fillers
+estimate_parasitics -placement
+foreach corner $::env(ECO_CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_out.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+proc hold_slack {label} {
+  set hold [worst_slack -min]
+  puts [format "eco_hold: %s setup %.1f ps, hold %.1f ps, %d hold endpoints failing" $label [worst_slack -max] $hold \
+    [sta::endpoint_violation_count min]]
+  foreach corner $::env(ECO_CORNERS) {
+    puts [format "eco_hold: %s %s setup %.1f ps, hold %.1f ps" $label $corner [worst_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner]]
+  }
+  return $hold
+}
+if {[hold_slack "before"] >= $::env(ECO_HOLD_ROUND_MARGIN)} {
+  puts "eco_hold: nothing to repair"
+  file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/6_1_fill.odb
+  exit
+}
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay min -fields {slew cap fanout} -digits 1
+
+# cells before the repair, by name: master, location, orientation
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc unchanged {inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $::before $name] &&
+    [dict get $::before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]}]
+}
+
+# repair: hold only, and every cell that the repair leaves alone stays where it is
+source $::env(FLOW_DIR)/grt_layers.tcl
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_ROUND_MARGIN) -verbose
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]
+      && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# wires of the nets of new and changed cells; clock nets keep theirs unless a cell on them changed
+set nets [dict create]
+set cells 0
+foreach inst [$block getInsts] {
+  if {[unchanged $inst]} continue
+  incr cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set nets [$net getName] $net
+  }
+}
+set clock_nets 0
+foreach {name net} $nets {
+  if {[$net getSigType] eq "CLOCK"} {
+    incr clock_nets
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco_hold: $cells new or changed cells, [dict size $nets] nets to route again, $clock_nets of them clock nets"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
+
+# detailed route: a pin left without access (DRT-1231) sends the wires of every net of its cell's
+# neighbourhood, clock nets aside, and the route runs again, up to ECO_ACCESS_RETRIES times
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_hold_drc.rpt -verbose 1]
+set reach [expr {round($::env(ECO_NEIGHBOUR_UM) * [$block getDbUnitsPerMicron])}]
+set routed 0
+for {set attempt 0} {$attempt <= $::env(ECO_ACCESS_RETRIES)} {incr attempt} {
+  set output $::env(REPORTS_DIR)/5_5_eco_hold_route_$attempt.log
+  if {![catch {tee -file $output [list detailed_route {*}$route_args]} message]} {
+    set routed 1
+    break
+  }
+  set stream [open $output]
+  set text [read $stream]
+  close $stream
+  if {![string match *DRT-1231* $message] || ![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text -> name]} {
+    error $message
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco_hold: no cell $name"
+  }
+  set box [$inst getBBox]
+  set released 0
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
+    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
+  }
+  puts "eco_hold: $message; $released wires around $name go, attempt [expr {$attempt + 1}]"
+}
+if {!$routed} {
+  error "eco_hold: the route met DRT-1231 on every one of [expr {$::env(ECO_ACCESS_RETRIES) + 1}] attempts"
+}
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_hold_antennas.log
+filler_placement $::env(FILL_CELLS)
+check_placement
+source $::env(FLOW_DIR)/global_connect.tcl
+
+# result, then its own extraction and timing
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_5_eco_hold_out.spef
+write_spef $spef
+foreach corner $::env(ECO_CORNERS) {
+  read_spef -corner $corner $spef
+}
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+hold_slack "after"
