@@ -2,8 +2,9 @@
 # the flow's last repair saw global-route parasitics and budgets from the tree, so the routed design is
 # timed again with extracted parasitics and budgets from the routed tree, and repaired where it misses
 export ECO_SETUP_MARGIN = 5
-# the eco of run final-3 repaired hold to 5 ps, and its full route took 6.4 ps from the repaired paths
-export ECO_HOLD_MARGIN = 10
+# the eco of run final-3 repaired hold to 5 ps, and its full route took 6.4 ps from the repaired paths; that of
+# run final-4 repaired to 10 ps and its full route, which moved the clock wires too, took 21 ps at two endpoints
+export ECO_HOLD_MARGIN = 15
 # sign-off times TT as well, and the global route of the third pass missed hold there by 1.6 ps at 13 port
 # registers that the flow's repair at WC and BC did not see. The SRAM and the port driver models are
 # typical only, and serve TC as they are.

@@ -184,12 +184,19 @@ for {set attempt 0} {$attempt <= $attempts} {incr attempt} {
   set released [eco_release_around $block $inst_name $reach]
   puts "eco: $message; $released wires around $inst_name go, attempt [expr {$attempt + 1}]"
 }
+# The clock nets keep their wires unless the repair changed them: routed again in the eco of run final-4, they moved
+# the capture clocks of two scan-chain heads, which lost 21 ps of the repaired hold.
 if {!$routed} {
-  puts "eco: every signal net is routed again"
+  set kept 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $changed_nets [$net getName]]} {
+      incr kept
+      continue
+    }
     odb::dbWire_destroy [$net getWire]
   }
+  puts "eco: every signal net is routed again but $kept clock nets"
   detailed_route {*}$route_args
 }
 if {[check_antennas]} {
