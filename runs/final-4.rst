@@ -84,3 +84,14 @@ at the start and 59.63% after the eco, and placed cells at 2.062 times the requi
 clock figures of scripts/design_figures.tcl over every clock sink at SS (the SRAM clock pins among them): core_clk
 210.1 to 479.2 ps, cfg_clk 375.4 to 434.9 ps. The views check passed 7 of 7 layout and 12 of 12 timing checks, and
 both of its bad cases failed as intended.
+
+Hold round
+----------
+
+The hold round of flow/eco_hold.tcl (commit ``8256c96``, ``make eco-hold``, 14 threads) read the eco result with its
+extraction and found hold at BC -11.3 ps, at TC +1.4 ps. It added 4 cells for the 5 endpoints under 5 ps, moved no other
+cell, and destroyed the wires of 8 nets, no clock net among them. Its incremental detailed route then reported 700
+metal-spacing violations (185 on M1, 515 on M2) after its first pass (16 minutes) and the same 700 after its second
+(18 minutes), while the routed eco result has none. The run was stopped, and ``final`` and ``signoff`` were not run
+on it. The eco was changed to keep the clock wires through its full route and to repair hold to 15 ps (commit
+``7284029``), and run again on the detailed route of this pass.

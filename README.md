@@ -18,7 +18,8 @@ upper routing layers of the routed layout: the vertical M7 bundles in the two pi
 drop (1.47% and 1.34%) and the clock-pin slew at TT (54.4 ps), which `final-3` missed, now pass. The sign-off was run
 once, with `--record` and the pending rows of `final-3`, whose stale rows for `drc`, `ir` and `clocks` failed it; the
 rows are now written for this layout, and no whole run has read them yet. A hold round on the routed eco result
-(`make eco-hold`, flow/eco_hold.tcl) was running when these figures were written. The placed cell count (2.06 times
+(`make eco-hold`, flow/eco_hold.tcl) did not converge and was stopped; the eco is being run again, with the clock
+wires kept through its full route and hold repaired to 15 ps (commit `7284029`). The placed cell count (2.06 times
 the requirements' figure) fails the project's own check.
 
 ## Targets
@@ -88,9 +89,12 @@ Closed:
 Open:
 - Hold at FF, -10.9 ps at two scan-chain heads in tile 3 in each mode (`final-4`). The eco repaired hold to 10 ps at
   WC, BC and TC and then routed every signal net again, the clock nets too, which took up to 21 ps from the repaired
-  paths. A hold round on the eco's routed result (flow/eco_hold.tcl, commit `8256c96`) repairs hold alone and routes
-  only the nets it changes; on `final-4` it added 4 cells and was in its detailed route when these figures were
-  written.
+  paths. The eco now keeps the wires of the clock nets that its repair leaves alone, and repairs hold to 15 ps
+  (commit `7284029`); no full pass has finished with it yet.
+- The hold round on the eco's routed result (flow/eco_hold.tcl, `make eco-hold`, commit `8256c96`) added 4 cells on
+  `final-4` and routed their 8 nets incrementally, but its router found 700 metal-spacing violations (185 on M1,
+  515 on M2) in its first pass, which the routed eco result does not have, and the same 700 after its second pass of
+  18 minutes. It was stopped as not converging; the cause is not found. It does nothing while hold meets 5 ps.
 - Hold at TT is +1.2 ps at the same chain head; the eco and its hold round now repair at TC too.
 - Placed cells: 103,108 after the eco, 2.06 times the requirements' figure of about 50,000. The tree adds about 8,500
   cells and the repair after global route 3,652 hold buffers. The locked planned size (`cells` in
