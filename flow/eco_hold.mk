@@ -2,3 +2,5 @@
 # flow/eco.mk
 # hold is repaired to this margin at every corner of ECO_CORNERS, and the round does nothing while hold meets it
 export ECO_HOLD_ROUND_MARGIN = 5
+# passes of its detailed route, after which any violation left fails the round
+export ECO_HOLD_ROUTE_PASSES = 4
