@@ -96,6 +96,7 @@ foreach inst [$block getInsts] {
     dict set changed_nets [$net getName] $net
   }
 }
+set repaired_nets $changed_nets
 # neighbours of new and changed cells in their rows: the router computes their pin access again, and a
 # pin of an untouched net beside a new cell can be left without access (DRT-1231) while the net keeps its
 # old wire, so their nets are routed again as well
@@ -184,13 +185,13 @@ for {set attempt 0} {$attempt <= $attempts} {incr attempt} {
   set released [eco_release_around $block $inst_name $reach]
   puts "eco: $message; $released wires around $inst_name go, attempt [expr {$attempt + 1}]"
 }
-# The clock nets keep their wires unless the repair changed them: routed again in the eco of run final-4, they moved
-# the capture clocks of two scan-chain heads, which lost 21 ps of the repaired hold.
+# The clock nets keep their wires unless a new or changed cell is on them (their neighbours' cells aside). In the eco
+# of run final-4 they were routed again with the rest, and two repaired scan-chain heads lost 21 ps of hold.
 if {!$routed} {
   set kept 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    if {[$net getSigType] eq "CLOCK" && ![dict exists $changed_nets [$net getName]]} {
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $repaired_nets [$net getName]]} {
       incr kept
       continue
     }
