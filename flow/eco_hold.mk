@@ -1,6 +1,7 @@
 # second eco round on the routed database, by flow/eco_hold.tcl, with the corners, retries and neighbourhood of
 # flow/eco.mk
-# hold is repaired to this margin at every corner of ECO_CORNERS, and the round does nothing while hold meets it
-export ECO_HOLD_ROUND_MARGIN = 5
+# hold is repaired to this margin at every corner of ECO_CORNERS, and the round does nothing while hold meets it.
+# It is 0, so that the round acts only on a miss: on final-4 its route did not converge.
+export ECO_HOLD_ROUND_MARGIN = 0
 # passes of its detailed route, after which any violation left fails the round
 export ECO_HOLD_ROUTE_PASSES = 4
