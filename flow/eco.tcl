@@ -125,7 +125,9 @@ foreach inst [$block getInsts] {
     break
   }
 }
+# with the full route, a neighbour's clock net keeps its wire (see below)
 foreach {name net} $changed_nets {
+  if {$::env(ECO_FULL_REROUTE) && [$net getSigType] eq "CLOCK" && ![dict exists $repaired_nets $name]} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
