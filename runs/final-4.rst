@@ -95,3 +95,17 @@ metal-spacing violations (185 on M1, 515 on M2) after its first pass (16 minutes
 (18 minutes), while the routed eco result has none. The run was stopped, and ``final`` and ``signoff`` were not run
 on it. The eco was changed to keep the clock wires through its full route and to repair hold to 15 ps (commit
 ``7284029``), and run again on the detailed route of this pass.
+
+Eco run again (stopped)
+-----------------------
+
+The eco was run again on the detailed route of this pass with commit ``b216f1d``: hold repaired to 15 ps at WC, BC and
+TC, and clock nets that no new or changed cell is on kept through the full route. On the routed extraction it found
+the same figures as before (setup +3.7 ps, hold -28.7 ps at 11 endpoints) and 3,074 endpoints under 15 ps, and added
+3,071 cells (15 slew buffers, the rest hold buffers) in 4 minutes. It kept the wires of 971 of the 1,862 clock nets:
+the release of the new cells' neighbours' nets, which serves the incremental route, had destroyed the wires of the
+other 891 before the full route. The full route reported 24,129 violations after its first pass, and its second pass
+was about a third done after 12 minutes when it was stopped, since the session's time would not have held the rest of
+the route and a sign-off. A first start with commit ``7284029`` was stopped after the repair because it counted the
+neighbours' nets as changed. Commit ``418e776`` leaves the neighbours' clock nets alone in the full route; it has not
+been run.

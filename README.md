@@ -18,9 +18,9 @@ upper routing layers of the routed layout: the vertical M7 bundles in the two pi
 drop (1.47% and 1.34%) and the clock-pin slew at TT (54.4 ps), which `final-3` missed, now pass. The sign-off was run
 once, with `--record` and the pending rows of `final-3`, whose stale rows for `drc`, `ir` and `clocks` failed it; the
 rows are now written for this layout, and no whole run has read them yet. A hold round on the routed eco result
-(`make eco-hold`, flow/eco_hold.tcl) did not converge and was stopped; the eco is being run again on the same detailed route,
-with hold repaired to 15 ps and the clock wires kept through its full route where no new cell is on them (commit
-`b216f1d`), and it had not finished when this was written. The placed cell count (2.06 times
+(`make eco-hold`, flow/eco_hold.tcl) did not converge and was stopped. The eco was started again on the same detailed route, with
+hold repaired to 15 ps and the clock wires kept through its full route (commit `b216f1d`); it added 3,071 cells,
+and its full route was stopped unfinished when the session's time ran short, so no layout has these changes yet. The placed cell count (2.06 times
 the requirements' figure) fails the project's own check.
 
 ## Targets
@@ -90,10 +90,10 @@ Closed:
 Open:
 - Hold at FF, -10.9 ps at two scan-chain heads in tile 3 in each mode (`final-4`). The eco repaired hold to 10 ps at
   WC, BC and TC and then routed every signal net again, the clock nets too, which took up to 21 ps from the repaired
-  paths. The eco now keeps the wires of the clock nets that its repair leaves alone, and repairs hold to 15 ps
-  (commit `b216f1d`); no run has finished with it yet. Its release of the new cells' neighbours' nets, which serves
-  the incremental route, still destroys the wires of the clock nets beside new cells before the full route (891 of
-  1,862 clock nets in its first run).
+  paths. The eco now repairs hold to 15 ps and keeps the wires of every clock net that no new or changed cell is on
+  (commits `b216f1d` and `418e776`); no run has finished with it. Its run with `b216f1d` found 3,074 endpoints under
+  15 ps, added 3,071 cells, and kept 971 of 1,862 clock nets, because the release of the new cells' neighbours' nets
+  destroyed the others' wires first; `418e776` leaves those clock nets alone and has not been run.
 - The hold round on the eco's routed result (flow/eco_hold.tcl, `make eco-hold`, commit `8256c96`) added 4 cells on
   `final-4` and routed their 8 nets incrementally, but its router found 700 metal-spacing violations (185 on M1,
   515 on M2) in its first pass, which the routed eco result does not have, and the same 700 after its second pass of
