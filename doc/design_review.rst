@@ -6,7 +6,7 @@ Each row gives a fault shown by a failing case, the fix now in the specification
 Rows R1 to R4 come from a second review of the plan.
 Bench runs are the ``+test`` runs of tb/zvrf_tb.sv that design.json lists. Quoted text is a message or report line of the test named.
 Make targets are those of the Makefile, and sign-off checks are named as ``signoff help checks`` lists them.
-Sign-off results on the final layout are those of run ``final-3`` (runs/final-3.rst) unless a row names another.
+Sign-off results on the final layout are those of run ``final-4`` (runs/final-4.rst) unless a row names another.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +51,7 @@ Sign-off results on the final layout are those of run ``final-3`` (runs/final-3.
      - A registered ``sym_tready`` pops a word that was not taken, or sends one twice.
      - moderate
      - ``sym_tready``, ``axil_bready`` and ``axil_rready`` drive their output register's load enable directly, within the port budget.
-     - Bench run ``ready`` drives ``sym_tready`` (40%), ``axil_bready`` and ``axil_rready`` (35%) at random, and every symbol word and AXI4-Lite response is compared. Port budgets are judged by sign-off checks ``sdc`` and ``slack`` (mode ``func``) on the final layout. In ``final-3`` ``sdc`` passes and ``slack`` is met in setup and misses hold at FF by 1.4 ps at two scan inputs (runs/final-3.rst).
+     - Bench run ``ready`` drives ``sym_tready`` (40%), ``axil_bready`` and ``axil_rready`` (35%) at random, and every symbol word and AXI4-Lite response is compared. Port budgets are judged by sign-off checks ``sdc`` and ``slack`` (mode ``func``) on the final layout. In ``final-4`` ``sdc`` passes and ``slack`` is met in setup and misses hold at FF by 10.9 ps at two scan-chain heads fed from scan inputs (runs/final-4.rst).
    * - DR8
      - Two writers can take turns against one held op, so its wait is unbounded.
      - minor
@@ -81,7 +81,7 @@ Sign-off results on the final layout are those of run ``final-3`` (runs/final-3.
      - An SRAM clock lead of 60 ps set at SS shrinks to about 33 ps at FF and leaves no hold margin at the SRAM inputs.
      - moderate
      - The lead is at least 60 ps at FF, about 110 ps at SS.
-     - Line "SRAM clock lead" of ``make cts-report`` and ``make final-report`` (flow/report_stage.tcl), which has no bound. Hold at FF is judged by sign-off check ``slack`` (hold, fast corner, modes ``func`` and ``shift``) on the final layout. Run ``route-1`` gives a lead of 74.5 to 85.4 ps at FF after the clock tree, with placement parasitics. On the routed layout of ``final-1`` the eight banks lead by 66.2 to 78.8 ps at FF (114.6 to 138.3 ps at SS). No SRAM pin is among the ten worst hold paths of any corner there. In ``final-3`` the lead after the tree is 65.3 to 93.4 ps at FF, and the worst hold path at SS starts at an SRAM read pin with +5.5 ps, while hold at FF misses on scan paths only.
+     - Line "SRAM clock lead" of ``make cts-report`` and ``make final-report`` (flow/report_stage.tcl), which has no bound. Hold at FF is judged by sign-off check ``slack`` (hold, fast corner, modes ``func`` and ``shift``) on the final layout. Run ``route-1`` gives a lead of 74.5 to 85.4 ps at FF after the clock tree, with placement parasitics. On the routed layout of ``final-1`` the eight banks lead by 66.2 to 78.8 ps at FF (114.6 to 138.3 ps at SS). No SRAM pin is among the ten worst hold paths of any corner there. In ``final-3`` the lead after the tree is 65.3 to 93.4 ps at FF, and the worst hold path at SS starts at an SRAM read pin with +5.5 ps, while hold at FF misses on scan paths only. In ``final-4`` (``tree-2``) the lead after the tree is 71.9 to 78.1 ps at FF, and the worst hold path at SS starts at an SRAM read pin with +13.4 ps, while hold at FF misses on scan paths only.
    * - DR14
      - The cell estimate leaves out hold buffers for shift, the clock tree and repair cells.
      - minor
