@@ -109,8 +109,10 @@ Open:
   the minimum width of four cycles, so no legal test can tell it apart.
 - No run writes a command two cycles before a core reset, where the core reset clears the same state (DR5).
 - The SDCs, the SPEF and the GDS of the views are not read by the views check, and the Liberty models carry no derate.
-- The routed SRAM clock lead at FF of `final-4` was not measured (the stage reports of flow/report_stage.tcl were not
-  run on it).
+- The stage report of flow/report_stage.tcl on the final layout of `final-4`, mode `func` with WC and BC in one
+  session, reads hold at BC -33.0 ps at 121 endpoints (worst `scan_in[10]` into `hold_word[6]` of tile 3), where
+  sign-off reads -10.9 ps at 2 endpoints at FF; its hold figures with two corners loaded are not to be trusted, and
+  the cause is not found. Its routed SRAM clock lead at FF is given only if that part of the report finished.
 - flow/eco_hold.tcl repeats parts of flow/eco.tcl (repair, legalization, DRT-1231 retry) rather than share them,
   since a change to flow/eco.tcl reruns the eco stage.
 
