@@ -121,7 +121,7 @@ Open:
 The test command is `bash .ci/run` (also `make test`). It runs the model self-test, the function checks through
 sign-off (lock, design, bench, coverage, mutants), the flow through placement with its constraint checks,
 `signoff run --early` on the placed database, the floorplan check and the own checks with their bad cases.
-A rehearsal from a fresh clone of commit `418e776`, with an empty HOME, passed its nine steps in 27 minutes, most of
+A rehearsal from a fresh clone of commit `418e776`, with an empty HOME, passed its nine steps in 28 minutes, most of
 it synthesis and placement on 7 threads.
 
 Stages: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make eco-hold`,
