@@ -78,6 +78,9 @@ run ended ``SIGNOFF FAIL`` with 24 checks passed and ``slack`` open.
    * - record
      - 13 figures written to runs/signoff.csv
 
+The picture runs/final-4.png (scripts/layout_picture.py on the DEF of the final layout, layers M4, M6 and M7) shows
+this layout.
+
 The own checks on the final layout: the four-state reset simulation passes on the RTL and on the final netlist, the
 scan shift passes through all 16 chains, and the design figures give SLVT 4.80% of 103,108 cells, utilization 56.03%
 at the start and 59.63% after the eco, and placed cells at 2.062 times the requirements' 50,000 (fail, listed). The

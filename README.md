@@ -7,11 +7,12 @@ in eight lanes, for 64 chip correlations per cycle. Ops arrive from a DSP core o
 and symbols move on 256-bit AXI4-Stream, and configuration is on AXI4-Lite. The block is a flat ASAP7 hard macro
 at 1.0 GHz at SS with full scan and clock gating.
 
-![Routed layout, M4, M6 and M7, run final-3](runs/final-3.png)
+![Routed layout, M4, M6 and M7, run final-4](runs/final-4.png)
 
 The SRAMs stand in two rows of four, pins facing the tile channels where the engines sit. The op port, issue,
 map registers and sample writer are in the west column and the symbol FIFO in the east column. The picture shows the
-upper routing layers of the routed layout: the vertical M7 bundles in the two pin channels carry the banks' buses.
+upper routing layers of the routed layout of run `final-4`: the vertical M7 bundles in the two pin channels carry the
+banks' buses, and the evenly spaced vertical lines are the grid's M7 straps.
 
 **Not signed off.** The third full pass (run `final-4`) routes clean, and its whole sign-off passes every check but
 `slack`: hold at FF misses by 10.9 ps at two scan-chain heads in each mode, after the eco's full route. DRC, static
@@ -104,7 +105,7 @@ Open:
   cells and the repair after global route 3,652 hold buffers. The locked planned size (`cells` in
   `signoff/zinnia_vrf.limits.toml`) is 100,000, twice the requirements' figure.
 - The eco's incremental route met DRT-1231 in `final-3` at other pins on each try, so the eco routes every signal net
-  again, which takes about 70 minutes and moves the clock wires.
+  again, which takes about 70 minutes; up to `final-4` it moved the clock wires too.
 - One control mutant survives: the reset of the op port's `head_valid`. The register drains into R1 during any reset of
   the minimum width of four cycles, so no legal test can tell it apart.
 - No run writes a command two cycles before a core reset, where the core reset clears the same state (DR5).
@@ -112,7 +113,7 @@ Open:
 - The stage report of flow/report_stage.tcl on the final layout of `final-4`, mode `func` with WC and BC in one
   session, reads hold at BC -33.0 ps at 121 endpoints (worst `scan_in[10]` into `hold_word[6]` of tile 3), where
   sign-off reads -10.9 ps at 2 endpoints at FF; its hold figures with two corners loaded are not to be trusted, and
-  the cause is not found. Its routed SRAM clock lead at FF is given only if that part of the report finished.
+  the cause is not found. Its section for the routed SRAM clock lead at FF had not finished when this was written.
 - flow/eco_hold.tcl repeats parts of flow/eco.tcl (repair, legalization, DRT-1231 retry) rather than share them,
   since a change to flow/eco.tcl reruns the eco stage.
 
