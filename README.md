@@ -38,7 +38,7 @@ through an SRAM rest on its typical-only Liberty and are estimates.
 | Slew and capacitance | Liberty's 320 ps and limits | 0 pins over at every corner, worst 311.9 ps at FF | met |
 | Port registers against the mean arrival | within 50 ps (core_clk) | 46.5 ps at SS, 34.6 ps at TT, 29.5 ps at FF (957 registers) | met |
 | Clock-pin slew at TT | at most 60 ps | 54.4 ps, 0 of 13,523 pins over | met |
-| SRAM clock lead at FF | at least 60 ps | 71.9 to 78.1 ps after the tree (`tree-2`); not measured routed in `final-4` | met after the tree |
+| SRAM clock lead at FF | at least 60 ps | 71.9 to 78.1 ps after the tree (`tree-2`); 90.3 and 90.4 ps routed at the two banks of tile 0, the only ones the stage report reached (`final-4`) | met where measured |
 | Throughput | at least 64 chip correlations per cycle | 64.000 (bench run `workload`, sign-off `goals`) | met |
 | Issue to accumulator | at most 7 cycles | 6 cycles under random stalls (bench run `stalls`) | met on RTL and on both netlists (`gatesim`) |
 | Gate-level bench | every run on the synthesized and final netlists | 20 of 20 (`gatesim`) | met |
@@ -113,7 +113,9 @@ Open:
 - The stage report of flow/report_stage.tcl on the final layout of `final-4`, mode `func` with WC and BC in one
   session, reads hold at BC -33.0 ps at 121 endpoints (worst `scan_in[10]` into `hold_word[6]` of tile 3), where
   sign-off reads -10.9 ps at 2 endpoints at FF; its hold figures with two corners loaded are not to be trusted, and
-  the cause is not found. Its section for the routed SRAM clock lead at FF had not finished when this was written.
+  the cause is not found. It gives the routed SRAM clock lead at FF of tile 0's two banks (90.3 and 90.4 ps) and had
+not reached the other six when this was written; its clock-pin slew, 61.6 ps, is the worst of WC and BC, where
+sign-off judges TT.
 - flow/eco_hold.tcl repeats parts of flow/eco.tcl (repair, legalization, DRT-1231 retry) rather than share them,
   since a change to flow/eco.tcl reruns the eco stage.
 
