@@ -23,6 +23,10 @@ foreach corner $::env(ECO_CORNERS) {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
+# the SDC's port loads come after the SPEF, and a load set after it is timed wrongly until the SPEF is read again
+foreach corner $::env(ECO_CORNERS) {
+  read_spef -corner $corner $spef
+}
 
 proc eco_slack {label} {
   set setup [worst_slack -max]
@@ -226,4 +230,7 @@ foreach corner $::env(ECO_CORNERS) {
 }
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
+foreach corner $::env(ECO_CORNERS) {
+  read_spef -corner $corner $spef
+}
 eco_slack "after the eco"
