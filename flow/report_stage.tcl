@@ -21,18 +21,28 @@ foreach corner $corners {
 read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(FLOW_DIR)/layer_rc.tcl
 set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_DIR)/zinnia_vrf_$mode.sdc
-if {$parasitics eq "placement"} {
-  # as in flow/cts.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-} elseif {$parasitics eq "global_routing"} {
-  estimate_parasitics -global_routing
-} else {
-  foreach corner $corners {
-    read_spef -corner $corner $parasitics
+proc load_parasitics {} {
+  if {$::parasitics eq "placement"} {
+    # as in flow/cts.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  } elseif {$::parasitics eq "global_routing"} {
+    estimate_parasitics -global_routing
+  } else {
+    foreach corner $::corners {
+      read_spef -corner $corner $::parasitics
+    }
   }
 }
+# the SDC picks the reference registers of its port budgets on the clock arrivals at the time it is read, so it
+# is read once to name the clocks, and again once the parasitics are in. Its port loads are
+# timed wrongly until the parasitics are loaded once more. With the SDC read ahead of the SPEF only, the final
+# layout of run final-4 read hold at BC of -33.0 ps at 121 endpoints, where sign-off read -10.9 ps at 2 at FF.
+set sdc $::env(CONSTRAINTS_DIR)/zinnia_vrf_$mode.sdc
+read_sdc $sdc
+load_parasitics
+read_sdc $sdc
+load_parasitics
 source $::env(FLOW_DIR)/clock_arrival.tcl
 
 set report [open $::env(REPORTS_DIR)/${stage}_${mode}_[join $corners _].rpt w]

@@ -112,3 +112,23 @@ was about a third done after 12 minutes when it was stopped, since the session's
 the route and a sign-off. A first start with commit ``7284029`` was stopped after the repair because it counted the
 neighbours' nets as changed. Commit ``418e776`` leaves the neighbours' clock nets alone in the full route; it has not
 been run.
+
+Stage report read again
+-----------------------
+
+flow/report_stage.tcl read the SDC ahead of the SPEF, so the SDC chose the reference registers of its port budgets
+on clock arrivals without wire parasitics, and the report read hold at BC -33.0 ps at 121 endpoints on this layout.
+With the SDC read again once the SPEF is in, and the SPEF read once more for the SDC's port loads (commit after
+``5a61240``), the same layout, mode ``func`` with WC and BC in one session, reads as sign-off does:
+
+.. code-block:: text
+
+   setup WC core_clk  worst     23.5 ps  total  0.0 ps  failing endpoints 0
+   hold  WC core_clk  worst     13.4 ps  total  0.0 ps  failing endpoints 0
+   hold  BC core_clk  worst    -11.3 ps  total -17.8 ps  failing endpoints 2  scan_in[10] -> g_tile[3].u_tile.u_bank_even.hold_word[6]$_DFF_P_/SI
+   clock core_clk WC  13448 registers  insertion  326.4 to  445.9 ps, mean  405.0 ps, skew 119.5 ps
+   clock core_clk BC  13448 registers  insertion  201.2 to  272.6 ps, mean  249.5 ps, skew  71.4 ps
+   port registers core_clk WC   957 registers, farthest  -46.5 ps from the mean (u_sample_in.beat_data[156]$_DFF_P_)
+
+The report was stopped after this line, ahead of its SRAM clock lead part, to leave memory to the eco running beside
+it. Sign-off read -10.9 ps at FF at the same 2 endpoints.
