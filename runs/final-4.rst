@@ -118,8 +118,8 @@ Stage report read again
 
 flow/report_stage.tcl read the SDC ahead of the SPEF, so the SDC chose the reference registers of its port budgets
 on clock arrivals without wire parasitics, and the report read hold at BC -33.0 ps at 121 endpoints on this layout.
-With the SDC read again once the SPEF is in, and the SPEF read once more for the SDC's port loads (commit after
-``5a61240``), the same layout, mode ``func`` with WC and BC in one session, reads as sign-off does:
+With the SDC read again once the SPEF is in, and the SPEF read once more for the SDC's port loads (commit
+``eaab9ba``), the same layout, mode ``func`` with WC and BC in one session, reads as sign-off does:
 
 .. code-block:: text
 

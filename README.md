@@ -110,12 +110,11 @@ Open:
   the minimum width of four cycles, so no legal test can tell it apart.
 - No run writes a command two cycles before a core reset, where the core reset clears the same state (DR5).
 - The SDCs, the SPEF and the GDS of the views are not read by the views check, and the Liberty models carry no derate.
-- The stage report of flow/report_stage.tcl on the final layout of `final-4`, mode `func` with WC and BC in one
-  session, reads hold at BC -33.0 ps at 121 endpoints (worst `scan_in[10]` into `hold_word[6]` of tile 3), where
-  sign-off reads -10.9 ps at 2 endpoints at FF; its hold figures with two corners loaded are not to be trusted, and
-  the cause is not found. It gives the routed SRAM clock lead at FF of tile 0's two banks (90.3 and 90.4 ps) and had
-not reached the other six when this was written; its clock-pin slew, 61.6 ps, is the worst of WC and BC, where
-sign-off judges TT.
+- The stage report of flow/report_stage.tcl read hold at BC -33.0 ps at 121 endpoints on `final-4`, where sign-off
+  read -10.9 ps at 2 at FF, because it read the SDC ahead of the SPEF, so that the port budgets counted from clock
+  arrivals without wires. It now reads the SDC again once the parasitics are in (commit `eaab9ba`), and on the same
+  layout reads -11.3 ps at the same 2 endpoints. The routed SRAM clock lead at FF is measured for tile 0's two banks
+  only (90.3 and 90.4 ps); the report of the other six was stopped to leave memory to the eco.
 - flow/eco_hold.tcl repeats parts of flow/eco.tcl (repair, legalization, DRT-1231 retry) rather than share them,
   since a change to flow/eco.tcl reruns the eco stage.
 
