@@ -113,10 +113,13 @@ views: final
 	cp $(RESULTS)/6_final.gds $(VIEWS)/zinnia_vrf.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/zinnia_vrf.v
 
-# the views as another tool reads them: the LEF on the routed database's technology, the netlist's ports, and
-# the timing models in OpenSTA under a top and in Yosys. VIEWS_CHECK_DIR names another folder of views.
+# the views as another tool reads them: the LEF on the routed database's technology, the netlist's ports, the
+# timing models in OpenSTA under a top and in Yosys, and each mode's SDC in OpenSTA on the netlist with the SPEF.
+# VIEWS_CHECK_DIR names another folder of views, VIEWS_CHECK_DB the database they came from.
 VIEWS_CHECK_DIR ?= $(VIEWS)
 VIEWS_CHECK_OUT ?= $(PROJECT)/build/checks/views
+VIEWS_CHECK_DB ?= $(RESULTS)/6_final.odb
+VIEWS_PLATFORM := $(FLOW_HOME)/platforms/asap7
 .PHONY: views-check views-check-run views-check-cases
 views-check-run:
 	rm -rf $(VIEWS_CHECK_OUT)
@@ -126,10 +129,15 @@ views-check-run:
 		yosys -q -l $(VIEWS_CHECK_OUT)/yosys_$$corner.log -p "read_liberty -lib $(VIEWS_CHECK_DIR)/zinnia_vrf_$$corner.lib; \
 			write_verilog -blackboxes $(VIEWS_CHECK_OUT)/zinnia_vrf_$${corner}_yosys.v" || status=1; \
 	done; \
-	VIEWS_PART=layout VIEWS_DIR=$(VIEWS_CHECK_DIR) VIEWS_DB=$(RESULTS)/6_final.odb \
+	VIEWS_PART=layout VIEWS_DIR=$(VIEWS_CHECK_DIR) VIEWS_DB=$(VIEWS_CHECK_DB) \
 		openroad -no_init -exit $(PROJECT)/scripts/check_views.tcl || status=1; \
 	VIEWS_PART=timing VIEWS_DIR=$(VIEWS_CHECK_DIR) VIEWS_YOSYS_SS=$(VIEWS_CHECK_OUT)/zinnia_vrf_ss_yosys.v \
-		VIEWS_YOSYS_FF=$(VIEWS_CHECK_OUT)/zinnia_vrf_ff_yosys.v sta -no_init -exit $(PROJECT)/scripts/check_views.tcl || status=1; \
+		VIEWS_YOSYS_FF=$(VIEWS_CHECK_OUT)/zinnia_vrf_ff_yosys.v VIEWS_WORK=$(VIEWS_CHECK_OUT) \
+		sta -no_init -exit $(PROJECT)/scripts/check_views.tcl || status=1; \
+	for mode in func shift; do \
+		VIEWS_PART=$$mode VIEWS_DIR=$(VIEWS_CHECK_DIR) VIEWS_WORK=$(VIEWS_CHECK_OUT) VIEWS_PLATFORM=$(VIEWS_PLATFORM) \
+			sta -no_init -exit $(PROJECT)/scripts/check_views.tcl || status=1; \
+	done; \
 	exit $$status
 views-check: views
 	$(MAKE) views-check-run

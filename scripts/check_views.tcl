@@ -5,8 +5,11 @@
 #   VIEWS_PART=timing  the SS and FF timing models, read by OpenSTA in one session with a corner each, linked
 #                      under a top of their own and timed there with both clocks; and, with VIEWS_YOSYS_SS and
 #                      VIEWS_YOSYS_FF, the blackboxes that Yosys wrote from each model (write_verilog -blackboxes)
+#   VIEWS_PART=func    the netlist on the platform's SS libraries (VIEWS_PLATFORM), then the SPEF and the
+#   VIEWS_PART=shift   hand-off SDC of that mode: its clocks, check_setup and the port delays. The func part
+#                      also judges the SPEF, and leaves its unconstrained endpoints in VIEWS_WORK for shift.
 # Each part prints CHECK lines and ends with "views check PART: N passed, M failed"; it exits 1 if any
-# check failed or could not run. The hand-off SDCs, the SPEF and the GDS are not read here.
+# check failed or could not run. The timing part writes its top into VIEWS_WORK. The GDS is not read here.
 
 set failed 0
 set passed 0
@@ -160,8 +163,8 @@ proc compare_ports {name a_name a b_name b} {
 set design zinnia_vrf
 set part [environment VIEWS_PART]
 set views [environment VIEWS_DIR]
-if {$part ni {layout timing}} {
-  check inputs 0 "VIEWS_PART is $part, not layout or timing"
+if {$part ni {layout timing func shift}} {
+  check inputs 0 "VIEWS_PART is $part, not layout, timing, func or shift"
   finish
 }
 
@@ -227,6 +230,337 @@ if {$part eq "layout"} {
   finish
 }
 
+# a command's status, result and printed output. with_output_to_variable would swallow its error.
+proc captured {script} {
+  sta::redirect_string_begin
+  set code [catch {uplevel 1 $script} result]
+  set output [sta::redirect_string_end]
+  return [list $code $result $output]
+}
+proc printed_lines {text} {
+  return [lsearch -all -inline -not -regexp [split $text \n] {^\s*$}]
+}
+proc first_line {text} {
+  return [lindex [split [string trim $text] \n] 0]
+}
+proc some {names} {
+  return "[join [lrange $names 0 4] {, }][expr {[llength $names] > 5 ? ", ..." : ""}]"
+}
+
+# check_setup's report as {counts objects unread}: a count and a list of objects for each kind of warning,
+# and the lines that fit neither
+proc setup_report {text} {
+  set counts [dict create]
+  set objects [dict create]
+  set unread {}
+  set kind ""
+  foreach line [printed_lines $text] {
+    if {[regexp {^Warning: There (?:is|are) (\d+) (.+)\.$} $line -> count kind]} {
+      dict set counts $kind $count
+      dict set objects $kind {}
+    } elseif {$kind ne "" && [regexp {^  (\S.*)$} $line -> object]} {
+      dict lappend objects $kind $object
+    } else {
+      lappend unread $line
+    }
+  }
+  return [list $counts $objects $unread]
+}
+
+# pins on the net of a driver, itself included, by the name that report_parasitic_annotation gives
+proc net_pin_count {name} {
+  set driver [sta::find_pin $name]
+  if {$driver eq "NULL" || $driver eq ""} {
+    error "no pin or port $name"
+  }
+  set pins [$driver connected_pin_iterator]
+  set count 0
+  while {[$pins has_next]} {
+    $pins next
+    incr count
+  }
+  $pins finish
+  return $count
+}
+
+# hand-off SDC of one mode, read as a consumer would: the SS libraries of the cells and the SRAM, the
+# netlist, the SPEF and then the SDC
+if {$part in {func shift}} {
+  set mode $part
+  set platform [environment VIEWS_PLATFORM]
+  set work [environment VIEWS_WORK]
+  set netlist [need_file $views/$design.v]
+  set spef [need_file $views/$design.spef]
+  set sdc [need_file $views/${design}_$mode.sdc]
+  file mkdir $work
+  set func_endpoints [file join $work func_unconstrained_endpoints.txt]
+  if {$mode eq "func"} {
+    file delete $func_endpoints
+  }
+
+  # the flow's WC set: LVT and SLVT cells, the RVT buffer that drives the ports, and the SRAM
+  set patterns {}
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    foreach vt {LVT SLVT} {
+      lappend patterns asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*
+    }
+  }
+  lappend patterns asap7sc7p5t_INVBUF_RVT_SS_nldm_2*.lib* fakeram7_64x256.lib
+  set libraries {}
+  set problems {}
+  foreach pattern $patterns {
+    set found [glob -nocomplain -directory $platform/lib/NLDM $pattern]
+    if {[llength $found] == 1} {
+      lappend libraries [lindex $found 0]
+    } else {
+      lappend problems "[llength $found] files match $pattern"
+    }
+  }
+
+  # the platform suppresses the same warning: a few cells give timing groups on output pins
+  suppress_msg 1212
+  foreach library $libraries {
+    lassign [captured [list read_liberty $library]] code result output
+    if {$code} {
+      lappend problems "[file tail $library]: [first_line $result]"
+    }
+  }
+  foreach step [list [list read_verilog $netlist] [list link_design $design]] {
+    if {[llength $problems]} break
+    lassign [captured $step] code result output
+    set lines [printed_lines $output]
+    if {$code} {
+      lappend problems "[lindex $step 0]: [first_line $result]"
+    } elseif {[llength $lines]} {
+      lappend problems "[lindex $step 0]: [llength $lines] messages, the first: [lindex $lines 0]"
+    }
+  }
+  if {[llength $problems]} {
+    check netlist_link 0 [join $problems {; }]
+    finish
+  }
+  set srams [get_cells -quiet -filter "ref_name == fakeram7_64x256" *]
+  check netlist_link [expr {[llength $srams] == 8}] \
+    "$design links on [llength $libraries] SS libraries: [llength [get_cells *]] instances, [llength $srams] of fakeram7_64x256"
+
+  # parasitics ahead of the constraints, in the order the views were written
+  lassign [captured [list read_spef $spef]] code result output
+  set lines [printed_lines $output]
+  if {$code} {
+    check spef_read 0 "read_spef stops: [first_line $result]"
+    finish
+  }
+  check spef_read [expr {![llength $lines]}] \
+    "[expr {[llength $lines] ? "[llength $lines] messages, the first: [lindex $lines 0]" : "read without a message"}]"
+
+  # the SPEF is judged once, in the func part
+  if {$mode eq "func"} {
+    set file [open $spef]
+    set name ""
+    for {set count 0} {$count < 100 && [gets $file line] >= 0} {incr count} {
+      if {[regexp {^\*DESIGN\s+"?([^"\s]*)"?\s*$} $line -> name]} break
+    }
+    close $file
+    check spef_design [expr {$name eq $design}] \
+      "[expr {$name eq "" ? "no *DESIGN line in the header" : "*DESIGN $name"}]"
+
+    lassign [captured {report_parasitic_annotation -report_unannotated}] code result output
+    set drivers [dict create]
+    set counts [dict create]
+    set unread {}
+    set section ""
+    foreach line [printed_lines $output] {
+      if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers?\.$} $line -> count section]} {
+        dict set counts $section $count
+        dict set drivers $section {}
+      } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> driver]} {
+        dict lappend drivers $section $driver
+      } else {
+        lappend unread $line
+      }
+    }
+    set problems {}
+    if {$code} {
+      lappend problems "report_parasitic_annotation stops: [first_line $result]"
+    }
+    if {[llength $unread]} {
+      lappend problems "[llength $unread] lines not read, the first: [lindex $unread 0]"
+    }
+    set loose {}
+    set annotated_nets 0
+    foreach section {unannotated {partially unannotated}} {
+      if {![dict exists $counts $section]} {
+        lappend problems "no count of $section drivers"
+        continue
+      }
+      if {[llength [dict get $drivers $section]] != [dict get $counts $section]} {
+        lappend problems "[dict get $counts $section] $section drivers, [llength [dict get $drivers $section]] listed"
+      }
+      foreach driver [dict get $drivers $section] {
+        if {[catch {net_pin_count $driver} pins]} {
+          lappend problems $pins
+        } elseif {$pins > 1} {
+          lappend loose "$driver ($section, $pins pins)"
+        }
+      }
+    }
+    if {[llength $loose]} {
+      lappend problems "[llength $loose] drivers of nets with more than one pin: [some $loose]"
+    }
+    set reason [expr {[llength $problems] ? [join $problems {; }] : \
+      "every net of more than one pin annotated; [dict get $counts unannotated] drivers unannotated and\
+       [dict get $counts {partially unannotated}] partially, all on a net of one pin or none"}]
+    check spef_annotation [expr {![llength $problems]}] $reason
+  }
+
+  # check_setup prints nothing on a clean design, so its report is first read without constraints,
+  # where it must count unconstrained endpoints and ports without a delay
+  lassign [captured {check_setup -unconstrained_endpoints -no_input_delay -no_output_delay}] code clean output
+  lassign [setup_report $output] counts objects unread
+  set bare_endpoints ""
+  set bare_ok [expr {!$code && $clean eq "0" && ![llength $unread] && [dict size $counts] == 3}]
+  dict for {kind count} $counts {
+    if {$count == 0} {
+      set bare_ok 0
+    }
+    if {[string match "unconstrained endpoint*" $kind]} {
+      set bare_endpoints $count
+    }
+  }
+
+  # the constraints
+  lassign [captured [list read_sdc $sdc]] code result output
+  set lines [printed_lines $output]
+  if {$code} {
+    check sdc_${mode}_read 0 "read_sdc stops: [first_line $result]"
+    finish
+  }
+  check sdc_${mode}_read [expr {![llength $lines]}] \
+    "[expr {[llength $lines] ? "[llength $lines] messages, the first: [lindex $lines 0]" : "read without a message"}]"
+
+  # clocks of the specification
+  set periods [dict get {func {core_clk 1000 cfg_clk 2000} shift {core_clk 10000 cfg_clk 10000}} $mode]
+  set problems {}
+  set found {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set period [get_property $clock period]
+    set sources [lmap source [get_property $clock sources] {get_full_name $source}]
+    lappend found "$name [format %g $period] ps at [join $sources ,]"
+    if {![dict exists $periods $name]} {
+      lappend problems "clock $name is not in the specification"
+    } elseif {abs($period - [dict get $periods $name]) > 0.01} {
+      lappend problems "$name has a period of [format %g $period] ps, not [dict get $periods $name]"
+    } elseif {$sources ne [list $name]} {
+      lappend problems "$name is defined at [join $sources ,], not at its port"
+    }
+  }
+  foreach name [dict keys $periods] {
+    if {![llength [get_clocks -quiet $name]]} {
+      lappend problems "no clock $name"
+    }
+  }
+  check sdc_${mode}_clocks [expr {![llength $problems]}] \
+    "[expr {[llength $problems] ? [join $problems {; }] : [join $found {, }]}]"
+
+  # endpoints, clocks of registers, loops and generated clocks. In shift OpenSTA leaves the scan flops'
+  # inputs and the outputs behind them untimed, so an endpoint counts there only if func leaves it untimed too.
+  lassign [captured {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}] \
+    code clean output
+  lassign [setup_report $output] counts objects unread
+  set problems {}
+  set endpoints {}
+  if {!$bare_ok} {
+    lappend problems "check_setup gave no readable count of unconstrained endpoints and ports without a delay\
+      on the netlist without constraints"
+  }
+  if {$code} {
+    lappend problems "check_setup stops: [first_line $clean]"
+  } elseif {$clean ne "1" && $clean ne "0"} {
+    lappend problems "check_setup returned \"$clean\""
+  } elseif {($clean eq "1") != ([dict size $counts] == 0)} {
+    lappend problems "check_setup returned $clean with [dict size $counts] kinds of warning"
+  }
+  if {[llength $unread]} {
+    lappend problems "[llength $unread] lines not read, the first: [lindex $unread 0]"
+  }
+  dict for {kind count} $counts {
+    set listed [dict get $objects $kind]
+    if {[llength $listed] != $count} {
+      lappend problems "$count $kind, [llength $listed] listed"
+    } elseif {[string match "unconstrained endpoint*" $kind]} {
+      set endpoints $listed
+    } else {
+      lappend problems "$count $kind: [some $listed]"
+    }
+  }
+  if {$mode eq "func"} {
+    if {[llength $endpoints]} {
+      lappend problems "[llength $endpoints] unconstrained endpoints: [some $endpoints]"
+    }
+    if {$bare_ok && !$code && ![llength $unread]} {
+      set file [open $func_endpoints w]
+      puts $file "# unconstrained endpoints in func: [llength $endpoints]"
+      puts -nonewline $file [join [lmap endpoint $endpoints {string cat $endpoint \n}] ""]
+      close $file
+    }
+    set found "no unconstrained endpoint, unclocked register, register of several clocks, loop or generated-clock\
+      problem ($bare_endpoints unconstrained endpoints before the SDC)"
+  } else {
+    if {![file readable $func_endpoints]} {
+      lappend problems "no list of func's unconstrained endpoints in $work (the func part runs first)"
+    } else {
+      set file [open $func_endpoints]
+      set func_untimed [lrange [split [string trim [read $file]] \n] 1 end]
+      close $file
+      set both {}
+      foreach endpoint $endpoints {
+        if {$endpoint in $func_untimed} {
+          lappend both $endpoint
+        }
+      }
+      if {[llength $both]} {
+        lappend problems "[llength $both] endpoints unconstrained in both modes: [some $both]"
+      }
+    }
+    set found "no unclocked register, register of several clocks, loop or generated-clock problem;\
+      [llength $endpoints] unconstrained endpoints, each timed in func ($bare_endpoints before the SDC)"
+  }
+  check sdc_${mode}_setup [expr {![llength $problems]}] \
+    "[expr {[llength $problems] ? [join $problems {; }] : $found}]"
+
+  # a delay on every port but the clocks
+  lassign [captured {check_setup -verbose -no_input_delay -no_output_delay}] code clean output
+  lassign [setup_report $output] counts objects unread
+  set problems {}
+  if {!$bare_ok} {
+    lappend problems "check_setup gave no readable count of ports without a delay on the netlist without constraints"
+  }
+  if {$code} {
+    lappend problems "check_setup stops: [first_line $clean]"
+  } elseif {($clean eq "1") != ([dict size $counts] == 0) || $clean ni {0 1}} {
+    lappend problems "check_setup returned \"$clean\" with [dict size $counts] kinds of warning"
+  }
+  if {[llength $unread]} {
+    lappend problems "[llength $unread] lines not read, the first: [lindex $unread 0]"
+  }
+  dict for {kind count} $counts {
+    lappend problems "$count $kind: [some [dict get $objects $kind]]"
+  }
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set clock_ports [lsort -unique $clock_ports]
+  set inputs [expr {[llength [all_inputs]] - [llength $clock_ports]}]
+  check sdc_${mode}_port_delays [expr {![llength $problems]}] \
+    "[expr {[llength $problems] ? [join $problems {; }] : "$inputs inputs besides the clock ports\
+     ([join $clock_ports {, }]) and [llength [all_outputs]] outputs have a delay"}]"
+  finish
+}
+
 # timing: the two models, a corner each, under a top that ties every port to a port of its own
 set models [dict create ss [need_file $views/${design}_ss.lib] ff [need_file $views/${design}_ff.lib]]
 set netlist [need_file $views/$design.v]
@@ -268,7 +602,7 @@ foreach corner {ss ff} {
 }
 
 # the top: every bus and bit of the model's ports on a port of the same name
-set work [file join $views work]
+set work [environment VIEWS_WORK]
 file mkdir $work
 set top_file [file join $work ${design}_views_top.v]
 set buses [dict create]
