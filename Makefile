@@ -114,8 +114,8 @@ views: final
 	cp $(RESULTS)/6_final.v $(VIEWS)/zinnia_vrf.v
 
 # the views as another tool reads them: the LEF on the routed database's technology, the netlist's ports, the
-# timing models in OpenSTA under a top and in Yosys, and each mode's SDC in OpenSTA on the netlist with the SPEF.
-# VIEWS_CHECK_DIR names another folder of views, VIEWS_CHECK_DB the database they came from.
+# timing models in OpenSTA under a top and in Yosys, each mode's SDC in OpenSTA on the netlist with the SPEF, and
+# the GDS in KLayout. VIEWS_CHECK_DIR names another folder of views, VIEWS_CHECK_DB the database they came from.
 VIEWS_CHECK_DIR ?= $(VIEWS)
 VIEWS_CHECK_OUT ?= $(PROJECT)/build/checks/views
 VIEWS_CHECK_DB ?= $(RESULTS)/6_final.odb
@@ -138,6 +138,8 @@ views-check-run:
 		VIEWS_PART=$$mode VIEWS_DIR=$(VIEWS_CHECK_DIR) VIEWS_WORK=$(VIEWS_CHECK_OUT) VIEWS_PLATFORM=$(VIEWS_PLATFORM) \
 			sta -no_init -exit $(PROJECT)/scripts/check_views.tcl || status=1; \
 	done; \
+	klayout -b -r $(PROJECT)/scripts/check_views_gds.py -rd gds=$(VIEWS_CHECK_DIR)/zinnia_vrf.gds \
+		-rd lef=$(VIEWS_CHECK_DIR)/zinnia_vrf.lef -rd layer_map=$(VIEWS_PLATFORM)/KLayout/asap7.lyt || status=1; \
 	exit $$status
 views-check: views
 	$(MAKE) views-check-run

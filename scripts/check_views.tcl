@@ -9,7 +9,8 @@
 #   VIEWS_PART=shift   hand-off SDC of that mode: its clocks, check_setup and the port delays. The func part
 #                      also judges the SPEF, and leaves its unconstrained endpoints in VIEWS_WORK for shift.
 # Each part prints CHECK lines and ends with "views check PART: N passed, M failed"; it exits 1 if any
-# check failed or could not run. The timing part writes its top into VIEWS_WORK. The GDS is not read here.
+# check failed or could not run. The timing part writes its top into VIEWS_WORK. The GDS is read by
+# scripts/check_views_gds.py.
 
 set failed 0
 set passed 0
