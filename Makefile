@@ -120,7 +120,7 @@ VIEWS_CHECK_DIR ?= $(VIEWS)
 VIEWS_CHECK_OUT ?= $(PROJECT)/build/checks/views
 VIEWS_CHECK_DB ?= $(RESULTS)/6_final.odb
 VIEWS_PLATFORM := $(FLOW_HOME)/platforms/asap7
-.PHONY: views-check views-check-run views-check-cases
+.PHONY: views-check views-check-run views-check-cases views-check-cases-run
 views-check-run:
 	rm -rf $(VIEWS_CHECK_OUT)
 	mkdir -p $(VIEWS_CHECK_OUT)
@@ -144,30 +144,54 @@ views-check-run:
 views-check: views
 	$(MAKE) views-check-run
 
-# each bad folder of views holds the good views but one file, and must fail the check named here
+# each bad folder of views holds the good views but one file, and must fail the check named here and no other.
+# VIEWS_CASES_FROM names another folder of good views.
 VIEWS_CASES := $(PROJECT)/build/checks/views_cases
+VIEWS_CASES_FROM ?= $(VIEWS)
+VIEWS_FILES := zinnia_vrf.lef zinnia_vrf.v zinnia_vrf_ss.lib zinnia_vrf_ff.lib zinnia_vrf_func.sdc zinnia_vrf_shift.sdc \
+	zinnia_vrf.spef zinnia_vrf.gds
+VIEWS_CASE_NAMES := ff_from_ss lef_missing_pin sdc_missing_input_delay spef_missing_net gds_missing_label
 views-check-cases: views
+	$(MAKE) views-check-cases-run
+views-check-cases-run:
 	rm -rf $(VIEWS_CASES)
-	mkdir -p $(VIEWS_CASES)/ff_from_ss $(VIEWS_CASES)/lef_missing_pin
-	for case in ff_from_ss lef_missing_pin; do \
-		for file in $(VIEWS)/zinnia_vrf.lef $(VIEWS)/zinnia_vrf.v $(VIEWS)/zinnia_vrf_ss.lib $(VIEWS)/zinnia_vrf_ff.lib; do \
-			ln -s $$file $(VIEWS_CASES)/$$case/; \
+	for case in $(VIEWS_CASE_NAMES); do \
+		mkdir -p $(VIEWS_CASES)/$$case; \
+		for file in $(VIEWS_FILES); do \
+			ln -s $(VIEWS_CASES_FROM)/$$file $(VIEWS_CASES)/$$case/; \
 		done; \
 	done
 	rm $(VIEWS_CASES)/ff_from_ss/zinnia_vrf_ff.lib
-	sed -f $(PROJECT)/tests/cases/views_ff_from_ss.sed $(VIEWS)/zinnia_vrf_ss.lib > $(VIEWS_CASES)/ff_from_ss/zinnia_vrf_ff.lib
+	sed -f $(PROJECT)/tests/cases/views_ff_from_ss.sed $(VIEWS_CASES_FROM)/zinnia_vrf_ss.lib > $(VIEWS_CASES)/ff_from_ss/zinnia_vrf_ff.lib
 	rm $(VIEWS_CASES)/lef_missing_pin/zinnia_vrf.lef
-	sed -f $(PROJECT)/tests/cases/views_lef_missing_pin.sed $(VIEWS)/zinnia_vrf.lef > $(VIEWS_CASES)/lef_missing_pin/zinnia_vrf.lef
-	! cmp -s $(VIEWS)/zinnia_vrf.lef $(VIEWS_CASES)/lef_missing_pin/zinnia_vrf.lef
-	! $(MAKE) views-check-run VIEWS_CHECK_DIR=$(VIEWS_CASES)/ff_from_ss VIEWS_CHECK_OUT=$(VIEWS_CASES)/ff_from_ss/out \
-		> $(VIEWS_CASES)/ff_from_ss.log 2>&1
+	sed -f $(PROJECT)/tests/cases/views_lef_missing_pin.sed $(VIEWS_CASES_FROM)/zinnia_vrf.lef > $(VIEWS_CASES)/lef_missing_pin/zinnia_vrf.lef
+	! cmp -s $(VIEWS_CASES_FROM)/zinnia_vrf.lef $(VIEWS_CASES)/lef_missing_pin/zinnia_vrf.lef
+	rm $(VIEWS_CASES)/sdc_missing_input_delay/zinnia_vrf_func.sdc
+	sed -f $(PROJECT)/tests/cases/views_sdc_missing_input_delay.sed $(VIEWS_CASES_FROM)/zinnia_vrf_func.sdc \
+		> $(VIEWS_CASES)/sdc_missing_input_delay/zinnia_vrf_func.sdc
+	! cmp -s $(VIEWS_CASES_FROM)/zinnia_vrf_func.sdc $(VIEWS_CASES)/sdc_missing_input_delay/zinnia_vrf_func.sdc
+	rm $(VIEWS_CASES)/spef_missing_net/zinnia_vrf.spef
+	sed -f $(PROJECT)/tests/cases/views_spef_missing_net.sed $(VIEWS_CASES_FROM)/zinnia_vrf.spef > $(VIEWS_CASES)/spef_missing_net/zinnia_vrf.spef
+	! cmp -s $(VIEWS_CASES_FROM)/zinnia_vrf.spef $(VIEWS_CASES)/spef_missing_net/zinnia_vrf.spef
+	rm $(VIEWS_CASES)/gds_missing_label/zinnia_vrf.gds
+	klayout -b -r $(PROJECT)/tests/cases/views_gds_missing_label.py -rd gds=$(VIEWS_CASES_FROM)/zinnia_vrf.gds \
+		-rd out=$(VIEWS_CASES)/gds_missing_label/zinnia_vrf.gds
+	for case in $(VIEWS_CASE_NAMES); do \
+		! $(MAKE) views-check-run VIEWS_CHECK_DIR=$(VIEWS_CASES)/$$case VIEWS_CHECK_OUT=$(VIEWS_CASES)/$$case/out \
+			> $(VIEWS_CASES)/$$case.log 2>&1 || exit 1; \
+		test "$$(grep -c '^CHECK [a-z0-9_]* FAIL' $(VIEWS_CASES)/$$case.log)" = 1 || exit 1; \
+	done
 	grep -q "^CHECK corner_order FAIL" $(VIEWS_CASES)/ff_from_ss.log
 	grep -q "^views check timing: [0-9]* passed, 1 failed" $(VIEWS_CASES)/ff_from_ss.log
-	! $(MAKE) views-check-run VIEWS_CHECK_DIR=$(VIEWS_CASES)/lef_missing_pin VIEWS_CHECK_OUT=$(VIEWS_CASES)/lef_missing_pin/out \
-		> $(VIEWS_CASES)/lef_missing_pin.log 2>&1
 	grep -q "^CHECK lef_ports FAIL database against LEF: 1 only in database: op_valid$$" $(VIEWS_CASES)/lef_missing_pin.log
 	grep -q "^views check layout: [0-9]* passed, 1 failed" $(VIEWS_CASES)/lef_missing_pin.log
-	@echo "views check cases: 2 of 2 failed as intended"
+	grep -q "^CHECK sdc_func_port_delays FAIL 1 input port missing set_input_delay: op_valid$$" $(VIEWS_CASES)/sdc_missing_input_delay.log
+	grep -q "^views check func: [0-9]* passed, 1 failed" $(VIEWS_CASES)/sdc_missing_input_delay.log
+	grep -q "^CHECK spef_annotation FAIL 1 drivers of nets with more than one pin: " $(VIEWS_CASES)/spef_missing_net.log
+	grep -q "^views check func: [0-9]* passed, 1 failed" $(VIEWS_CASES)/spef_missing_net.log
+	grep -q "^CHECK gds_labels FAIL [0-9]* signal pins of the LEF: 1 without a label on their layer: op_valid$$" $(VIEWS_CASES)/gds_missing_label.log
+	grep -q "^views check gds: [0-9]* passed, 1 failed" $(VIEWS_CASES)/gds_missing_label.log
+	@echo "views check cases: 5 of 5 failed as intended"
 
 # timing, clock and cell figures of a stage, in both modes at SS and FF, and the clock slew at TT
 .PHONY: cts-report route-report final-report stage-report
