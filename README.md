@@ -51,7 +51,7 @@ through an SRAM rest on its typical-only Liberty and are estimates.
 | DRC | clean | 0 markers beyond a stock block's, in 99 of 494 windows | met |
 | Coverage | 90% lines and branches | 100% of 294 lines, 100% of 130 branches | met |
 | Mutants | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | met |
-| Hand-off views | read by another tool | 19 of 19 checks of `make views-check`; both bad cases fail | met |
+| Hand-off views | read by another tool | 38 of 38 checks of `make views-check-run` on the views of `final-4`; five bad cases fail | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed, `slack` open on its row, `drc`, `ir` and `clocks` failed only on stale rows of `final-3` | not signed off |
 
 ## State
@@ -78,11 +78,16 @@ Closed:
 - `make signoff` runs the whole sign-off, the own checks and the views check as one command (run `final-4`).
 - Own checks on the final layout: four-state reset simulation (no unknown control output in 48 cycles), scan shift
   through all 16 chains, design figures. Each is seen to fail on its bad input in `tests/cases/`.
-- The hand-off views are read by other tools in `make views-check` (scripts/check_views.tcl): the LEF on the routed
-  database's technology, the netlist's ports, and both timing models linked under a top in OpenSTA and read by
-  Yosys. It passes its 19 checks on the views of `final-4`, and its two bad cases (`tests/cases/views_*.sed`, an FF
-  model with the SS delays and a LEF without `op_valid`) fail as intended. The timing models carry the footprint
-  as their area.
+- The hand-off views are read by other tools in `make views-check` (scripts/check_views.tcl and
+  scripts/check_views_gds.py): the LEF on the routed database's technology, the netlist's ports, both timing models
+  linked under a top in OpenSTA and read by Yosys, each mode's SDC in OpenSTA on the netlist with the SPEF (clocks,
+  `check_setup`, a delay on every port), the SPEF's annotation of every net of more than one pin, and the GDS in
+  KLayout (one top cell, the LEF's outline, eight SRAMs, a label for every signal pin). `make views-check-run` on a
+  copy of the views of `final-4` passed all 38 checks, and its five bad cases (`tests/cases/views_*`: an FF model
+  with the SS delays, a LEF without `op_valid`, a func SDC without its input delay, a SPEF without one net and a GDS
+  without one label) each failed its own check and no other. In shift mode OpenSTA leaves the scan flops' inputs
+  untimed behind `scan_en` at 1, so the check there only requires each endpoint untimed in shift to be timed in func.
+  The timing models carry the footprint as their area.
 - Coverage is judged in CI.
 - A bench check bounds the bank-conflict stall of a held op to one cycle in every run (design review DR8).
 - The registers on port paths are held near the mean clock arrival after the tree (flow/port_skew.tcl): 957 core_clk
@@ -109,7 +114,7 @@ Open:
 - One control mutant survives: the reset of the op port's `head_valid`. The register drains into R1 during any reset of
   the minimum width of four cycles, so no legal test can tell it apart.
 - No run writes a command two cycles before a core reset, where the core reset clears the same state (DR5).
-- The SDCs, the SPEF and the GDS of the views are not read by the views check, and the Liberty models carry no derate.
+- The Liberty models carry no derate.
 - The stage report of flow/report_stage.tcl read hold at BC -33.0 ps at 121 endpoints on `final-4`, where sign-off
   read -10.9 ps at 2 at FF, because it read the SDC ahead of the SPEF, so that the port budgets counted from clock
   arrivals without wires. It now reads the SDC again once the parasitics are in (commit `eaab9ba`), and on the same
