@@ -5,3 +5,6 @@
 export ECO_HOLD_ROUND_MARGIN = 0
 # passes of its detailed route, after which any violation left fails the round
 export ECO_HOLD_ROUTE_PASSES = 4
+# the specification's clock-pin slew at TT, which the round holds with this margin on its own extraction
+export ECO_CLOCK_PIN_SLEW = 60
+export ECO_CLOCK_PIN_SLEW_MARGIN = 1

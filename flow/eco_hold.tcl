@@ -1,8 +1,7 @@
 # run through the flow's make: make -C $FLOW_HOME ... run RUN_SCRIPT=flow/eco_hold.tcl
 # a second eco round on the routed result of flow/eco.tcl (5_4_eco.odb, with its extraction 5_4_eco_out.spef):
-# hold alone is repaired at ECO_CORNERS, and only the nets of new and moved cells are routed again, so that the
-# clock nets and every other wire keep the routes that the extraction saw. The eco's full route moves the clock
-# wires, and in the third pass it left hold at BC at -11.3 ps at 2 endpoints.
+# clock-pin slew, slew and hold are repaired at ECO_CORNERS, and only the nets of new and moved cells are routed
+# again, so that the clock nets and every other wire keep the routes that the extraction saw.
 set ::env(CORNERS) $::env(ECO_CORNERS)
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 6_1_fill.sdc
@@ -19,20 +18,93 @@ foreach corner $::env(ECO_CORNERS) {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
+# the SDC's port loads are timed wrongly until the SPEF is read again
+foreach corner $::env(ECO_CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_out.spef
+}
 
 proc hold_slack {label} {
   set hold [worst_slack -min]
-  puts [format "eco_hold: %s setup %.1f ps, hold %.1f ps, %d hold endpoints failing" $label [worst_slack -max] $hold \
-    [sta::endpoint_violation_count min]]
+  puts [format "eco_hold: %s setup %.1f ps, hold %.1f ps, %d hold endpoints failing, %d slew violations" $label \
+    [worst_slack -max] $hold [sta::endpoint_violation_count min] [sta::max_slew_violation_count]]
   foreach corner $::env(ECO_CORNERS) {
     puts [format "eco_hold: %s %s setup %.1f ps, hold %.1f ps" $label $corner [worst_slack -max -corner $corner] \
       [worst_slack -min -corner $corner]]
   }
   return $hold
 }
-if {[hold_slack "before"] >= $::env(ECO_HOLD_ROUND_MARGIN)} {
-  puts "eco_hold: nothing to repair"
-  file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/6_1_fill.odb
+set hold [hold_slack "before"]
+
+# clock pins over the specification's clock-pin slew at TT: the driver of each such clock net takes the SLVT
+# flavour of its cell, whose outline and pins are those of the LVT cell, so no wire changes. The eco's full route
+# of run final-5 kept every clock wire and still left one clock pin 0.024 ps over at TT, through its neighbours.
+proc slew_at {pin corner} {
+  sta::redirect_string_begin
+  report_slews -corner $corner -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ [0-9.eE+-]+:([0-9.eE+-]+) v [0-9.eE+-]+:([0-9.eE+-]+)} $text -> rise fall]} {
+    error "eco_hold: no slew of $pin read from: $text"
+  }
+  return [expr {max($rise, $fall)}]
+}
+set limit [expr {$::env(ECO_CLOCK_PIN_SLEW) - $::env(ECO_CLOCK_PIN_SLEW_MARGIN)}]
+set drivers [dict create]
+set worst 0.0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![llength [get_property $pin clocks]]} continue
+  set slew [slew_at [get_full_name $pin] TC]
+  set worst [expr {max($worst, $slew)}]
+  if {$slew <= $limit} continue
+  set iterm [$block findITerm [string map {\\ ""} [get_full_name $pin]]]
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal]} {
+      dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+}
+puts [format "eco_hold: worst clock-pin slew at TC %.3f ps, %d clock nets over %.1f ps" $worst [dict size $drivers] $limit]
+set swapped 0
+foreach {name inst} $drivers {
+  set master [[$inst getMaster] getName]
+  set faster [regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL]
+  set faster_master [[ord::get_db] findMaster $faster]
+  if {$faster eq $master || $faster_master eq "NULL"} {
+    error "eco_hold: $name ($master) drives a clock pin over [format %.1f $limit] ps at TC and has no faster flavour"
+  }
+  $inst swapMaster $faster_master
+  incr swapped
+  puts "eco_hold: $name from $master to $faster"
+}
+if {$swapped} {
+  set worst 0.0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![llength [get_property $pin clocks]]} continue
+    set worst [expr {max($worst, [slew_at [get_full_name $pin] TC])}]
+  }
+  puts [format "eco_hold: worst clock-pin slew at TC %.3f ps after %d flavour swaps" $worst $swapped]
+  if {$worst > $limit} {
+    error "eco_hold: a clock pin is still over [format %.1f $limit] ps at TC"
+  }
+  set hold [hold_slack "after $swapped flavour swaps"]
+}
+
+# nets over a Liberty slew limit are buffered by repair_design and routed again. The full route of the eco of run
+# final-5 left one net of 86 loads 14 ps over the limit at FF, through the resistance of its wire.
+set slew [sta::max_slew_violation_count]
+puts "eco_hold: $slew pins over a slew limit"
+
+if {$hold >= $::env(ECO_HOLD_ROUND_MARGIN) && !$slew} {
+  if {$swapped} {
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    source $::env(FLOW_DIR)/global_connect.tcl
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    puts "eco_hold: nothing to route"
+  } else {
+    puts "eco_hold: nothing to repair"
+    file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/6_1_fill.odb
+  }
   exit
 }
 report_checks -path_delay min -group_path_count 5 -format end
@@ -49,10 +121,15 @@ proc unchanged {inst} {
     [dict get $::before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]}]
 }
 
-# repair: hold only, and every cell that the repair leaves alone stays where it is
+# repair: every cell that the repair leaves alone stays where it is
 source $::env(FLOW_DIR)/grt_layers.tcl
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_ROUND_MARGIN) -verbose
+if {$slew} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+}
+if {[worst_slack -min] < $::env(ECO_HOLD_ROUND_MARGIN)} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_ROUND_MARGIN) -verbose
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]
@@ -168,4 +245,7 @@ foreach corner $::env(ECO_CORNERS) {
 }
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
+foreach corner $::env(ECO_CORNERS) {
+  read_spef -corner $corner $spef
+}
 hold_slack "after"
