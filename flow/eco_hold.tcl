@@ -43,7 +43,7 @@ proc slew_at {pin corner} {
   report_slews -corner $corner -digits 3 $pin
   set text [sta::redirect_string_end]
   if {![regexp {\^ [0-9.eE+-]+:([0-9.eE+-]+) v [0-9.eE+-]+:([0-9.eE+-]+)} $text -> rise fall]} {
-    error "eco_hold: no slew of $pin read from: $text"
+    error "eco_hold: no slew of [get_full_name $pin] read from: $text"
   }
   return [expr {max($rise, $fall)}]
 }
@@ -52,10 +52,13 @@ set drivers [dict create]
 set worst 0.0
 foreach pin [get_pins -hierarchical */CLK] {
   if {![llength [get_property $pin clocks]]} continue
-  set slew [slew_at [get_full_name $pin] TC]
+  set slew [slew_at $pin TC]
   set worst [expr {max($worst, $slew)}]
   if {$slew <= $limit} continue
-  set iterm [$block findITerm [string map {\\ ""} [get_full_name $pin]]]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco_hold: no net on clock pin [get_full_name $pin]"
+  }
   foreach driver [[$iterm getNet] getITerms] {
     if {[$driver isOutputSignal]} {
       dict set drivers [[$driver getInst] getName] [$driver getInst]
@@ -79,7 +82,7 @@ if {$swapped} {
   set worst 0.0
   foreach pin [get_pins -hierarchical */CLK] {
     if {![llength [get_property $pin clocks]]} continue
-    set worst [expr {max($worst, [slew_at [get_full_name $pin] TC])}]
+    set worst [expr {max($worst, [slew_at $pin TC])}]
   }
   puts [format "eco_hold: worst clock-pin slew at TC %.3f ps after %d flavour swaps" $worst $swapped]
   if {$worst > $limit} {
