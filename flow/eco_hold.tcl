@@ -11,17 +11,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 # fillers go out ahead of the parasitics, so that new cells find room: the eco connected their supply pins,
 # and removing them once the parasitics are in leaves the estimator inconsistent (EST-0104)
 remove_fillers
-estimate_parasitics -placement
-foreach corner $::env(ECO_CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_out.spef
+proc load_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner $::env(ECO_CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_out.spef
+  }
 }
+load_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 # the SDC's port loads are timed wrongly until the SPEF is read again
-foreach corner $::env(ECO_CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_out.spef
-}
+load_parasitics
 
 proc hold_slack {label} {
   set hold [worst_slack -min]
@@ -88,6 +89,9 @@ if {$swapped} {
   if {$worst > $limit} {
     error "eco_hold: a clock pin is still over [format %.1f $limit] ps at TC"
   }
+  # a master swapped under the estimator leaves it inconsistent (EST-0104 in repair_design), so the
+  # parasitics are loaded again
+  load_parasitics
   set hold [hold_slack "after $swapped flavour swaps"]
 }
 
