@@ -28,7 +28,7 @@ cts_hash := $(call hash,$(addprefix $(PROJECT)/flow/,cts.mk cts.tcl clock_arriva
 grt_hash := $(call hash,$(addprefix $(PROJECT)/flow/,route.mk grt_layers.tcl grt_repair.tcl global_connect.tcl),$(cts_hash))
 route_hash := $(call hash,$(addprefix $(PROJECT)/flow/,route.mk route_fill.tcl),$(grt_hash))
 eco_hash := $(call hash,$(addprefix $(PROJECT)/flow/,eco.mk eco_extract.tcl eco.tcl grt_layers.tcl global_connect.tcl),$(route_hash))
-eco_hold_hash := $(call hash,$(addprefix $(PROJECT)/flow/,eco_hold.mk eco_hold.tcl grt_layers.tcl global_connect.tcl),$(eco_hash))
+eco_hold_hash := $(call hash,$(addprefix $(PROJECT)/flow/,eco_hold.mk eco_hold.tcl route_violations.tcl grt_layers.tcl global_connect.tcl),$(eco_hash))
 final_hash := $(call hash,$(addprefix $(PROJECT)/flow/,final.mk),$(eco_hold_hash))
 
 .PHONY: synth floorplan place cts grt route eco eco-hold final ci-place floorplan-check floorplan-check-cases place-reports clean-flow
@@ -287,6 +287,7 @@ checks: xstate-sim xstate-sim-netlist scan-shift design-figures
 
 # each bad case must fail its check for the reason named here
 checks-cases: scan-shift
+	tclsh $(PROJECT)/scripts/route_violations_cases.tcl
 	rm -rf $(CHECK_CASES)/xstate_sim_op_port_no_reset
 	mkdir -p $(CHECK_CASES)/xstate_sim_op_port_no_reset
 	cp -r $(PROJECT)/rtl $(CHECK_CASES)/xstate_sim_op_port_no_reset/

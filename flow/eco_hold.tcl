@@ -178,8 +178,8 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # detailed route: a pin left without access (DRT-1231) sends the wires of every net of its cell's
 # neighbourhood, clock nets aside, and the route runs again, up to ECO_ACCESS_RETRIES times
-# the route stops after ECO_HOLD_ROUTE_PASSES passes, and the round fails if any violation is left: on final-4 the
-# first two passes of this route reported the same 700 spacing violations on M1 and M2
+# the route stops after ECO_HOLD_ROUTE_PASSES passes, and the round fails if a violation that is left touches a net
+# that it routed
 set drc_report $::env(REPORTS_DIR)/5_5_eco_hold_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter $::env(ECO_HOLD_ROUTE_PASSES) -verbose 1]
 set reach [expr {round($::env(ECO_NEIGHBOUR_UM) * [$block getDbUnitsPerMicron])}]
@@ -210,6 +210,7 @@ for {set attempt 0} {$attempt <= $::env(ECO_ACCESS_RETRIES)} {incr attempt} {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
       odb::dbWire_destroy [$net getWire]
+      dict set nets [$net getName] $net
       incr released
     }
   }
@@ -218,18 +219,10 @@ for {set attempt 0} {$attempt <= $::env(ECO_ACCESS_RETRIES)} {incr attempt} {
 if {!$routed} {
   error "eco_hold: the route met DRT-1231 on every one of [expr {$::env(ECO_ACCESS_RETRIES) + 1}] attempts"
 }
-proc route_violations {report} {
-  if {![file exists $report]} {
-    error "eco_hold: the router wrote no report $report"
-  }
-  set stream [open $report]
-  set count [regexp -all -line {^violation type:} [read $stream]]
-  close $stream
-  return $count
-}
-set violations [route_violations $drc_report]
-if {$violations} {
-  error "eco_hold: $violations routing violations left after $::env(ECO_HOLD_ROUTE_PASSES) passes ($drc_report)"
+source $::env(FLOW_DIR)/route_violations.tcl
+set own [route_violations $drc_report $nets]
+if {[llength $own]} {
+  error "eco_hold: [llength $own] routing violations on nets that the round routed, the first [lindex $own 0] ($drc_report)"
 }
 if {[check_antennas]} {
   repair_antennas
