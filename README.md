@@ -14,45 +14,44 @@ map registers and sample writer are in the west column and the symbol FIFO in th
 upper routing layers of the routed layout of run `final-4`: the vertical M7 bundles in the two pin channels carry the
 banks' buses, and the evenly spaced vertical lines are the grid's M7 straps.
 
-**Not signed off.** The third full pass (run `final-4`) routes clean, and its whole sign-off passes every check but
-`slack`: hold at FF misses by 10.9 ps at two scan-chain heads in each mode, after the eco's full route. DRC, static
-drop (1.47% and 1.34%) and the clock-pin slew at TT (54.4 ps), which `final-3` missed, now pass. The sign-off was run
-once, with `--record` and the pending rows of `final-3`, whose stale rows for `drc`, `ir` and `clocks` failed it; the
-rows are now written for this layout, and no whole run has read them yet. A hold round on the routed eco result
-(`make eco-hold`, flow/eco_hold.tcl) did not converge and was stopped. The eco was started again on the same detailed route, with
-hold repaired to 15 ps and the clock wires kept through its full route (commit `b216f1d`); it added 3,071 cells,
-and its full route was stopped unfinished when the session's time ran short, so no layout has these changes yet. The placed cell count (2.06 times
+**Not signed off.** Run `final-5` repeats the eco of the third pass with hold repaired to 15 ps and every clock wire
+kept through its full route. Hold now passes at every corner in both modes (+3.3 ps at FF), and so do setup, DRC,
+static drop, routing and LVS, but its whole sign-off fails two checks, each at one net: `electrical`, where 19 loads
+of one data net see up to 334 ps of slew at FF against Liberty's 320 ps, and `clocks`, where one clock pin sees
+60.024 ps at TT against the specification's 60 ps. The eco's hold round (`make eco-hold`) now mends both: it swaps the
+clock net's driver to its SLVT flavour (58.5 ps on its own extraction) and buffers the data net, which it routes
+again. Its first run with these changes had not finished when this was written. The placed cell count (2.12 times
 the requirements' figure) fails the project's own check.
 
 ## Targets
 
-Figures come from run `final-4` (`runs/final-4.rst`): RTL of commit `fa77da1`, layout by `make` with the flow of commit
-`e8e680c` through detailed route and the eco of `5463b08`, sign-off by `make signoff`
-(`signoff run signoff/zinnia_vrf.toml --record`, pass4 checkout of `03936a2`) unless another source is named. Figures
+Figures come from run `final-5` (`runs/final-5.rst`): RTL of commit `fa77da1`, layout by `make` with the flow of commit
+`e8e680c` through detailed route and the eco of `5a61240`, sign-off by `make signoff`
+(`signoff run signoff/zinnia_vrf.toml --record`, pass4 checkout of `683a0ac`) unless another source is named. Figures
 through an SRAM rest on its typical-only Liberty and are estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Setup at SS | 1.0 ns core_clk, 2.0 ns cfg_clk, 30 ps uncertainty, 5% OCV | +23.5 ps (gather write-back into an SRAM write port); +167.6 ps at TT, +233.0 ps at FF | met |
-| Hold, every corner | 10 ps uncertainty | -10.9 ps at FF at 2 endpoints in each mode (scan inputs of two chain heads in tile 3); +13.4 ps at SS, +1.2 ps at TT | missed, listed |
-| Slew and capacitance | Liberty's 320 ps and limits | 0 pins over at every corner, worst 311.9 ps at FF | met |
-| Port registers against the mean arrival | within 50 ps (core_clk) | 46.5 ps at SS, 34.6 ps at TT, 29.5 ps at FF (957 registers) | met |
-| Clock-pin slew at TT | at most 60 ps | 54.4 ps, 0 of 13,523 pins over | met |
+| Setup at SS | 1.0 ns core_clk, 2.0 ns cfg_clk, 30 ps uncertainty, 5% OCV | +18.0 ps; +166.8 ps at TT, +231.9 ps at FF; TNS 0 | met |
+| Hold, every corner | 10 ps uncertainty | +3.3 ps at FF, +15.1 ps at SS, +15.8 ps at TT, in both modes | met |
+| Slew and capacitance | Liberty's 320 ps and limits | 19 pins over at FF, worst 334 ps, all loads of one net; 0 over at SS and TT; capacitance 0 over | missed, listed |
+| Port registers against the mean arrival | within 50 ps (core_clk) | 45.5 ps at SS, 34.7 ps at TT, 29.6 ps at FF (957 registers) | met |
+| Clock-pin slew at TT | at most 60 ps | 60.024 ps at 1 of 13,523 pins (`u_gather.word[220]`); 58.5 ps on the hold round's extraction after its flavour swap, not yet signed off | missed, listed |
 | SRAM clock lead at FF | at least 60 ps | 71.9 to 78.1 ps after the tree (`tree-2`); 90.3 and 90.4 ps routed at the two banks of tile 0, the only ones the stage report reached (`final-4`) | met where measured |
 | Throughput | at least 64 chip correlations per cycle | 64.000 (bench run `workload`, sign-off `goals`) | met |
 | Issue to accumulator | at most 7 cycles | 6 cycles under random stalls (bench run `stalls`) | met on RTL and on both netlists (`gatesim`) |
 | Gate-level bench | every run on the synthesized and final netlists | 20 of 20 (`gatesim`) | met |
-| Utilization at start | 56% | 56.03% (`scripts/design_figures.tcl`), 59.63% after the eco | met |
+| Utilization at start | 56% | 56.03% (`scripts/design_figures.tcl`), 60.11% after the eco | met |
 | Outline | about 1.4:1 | core 249.696 x 177.120 um (44,226 um2, 1.41:1), die 254.016 x 181.440 um (46,089 um2) | met |
-| SLVT share | at most 32% of cells | 4.80% | met |
-| Placed cells | about 50,000 | 90,510 placed, 103,108 after routing and the eco | missed, listed |
-| Static IR drop | at most 3% per rail | VDD 1.47%, VSS 1.34% at 86.98 mW (TT, workload) | met |
-| Routing, LVS | clean | 0 router violations, 0 opens and shorts; 0 wires missing from the GDS | met |
+| SLVT share | at most 32% of cells | 4.67% | met |
+| Placed cells | about 50,000 | 90,510 placed, 106,000 after routing and the eco | missed, listed |
+| Static IR drop | at most 3% per rail | VDD 1.48%, VSS 1.35% at 87.16 mW (TT, workload) | met |
+| Routing, LVS | clean | 0 router violations, 0 opens and shorts, 810,816 um of wire; 0 wires missing from the GDS | met |
 | DRC | clean | 0 markers beyond a stock block's, in 99 of 494 windows | met |
 | Coverage | 90% lines and branches | 100% of 294 lines, 100% of 130 branches | met |
 | Mutants | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | met |
 | Hand-off views | read by another tool | 38 of 38 checks of `make views-check-run` on the views of `final-4`; five bad cases fail | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed, `slack` open on its row, `drc`, `ir` and `clocks` failed only on stale rows of `final-3` | not signed off |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed, `electrical` and `clocks` failed, each at one net | not signed off |
 
 ## State
 
@@ -69,13 +68,15 @@ Closed:
 - Constraints for `func` and `shift`, and the flow through synthesis, scan, floorplan, placement, clock tree, global
   route with its own repair, detailed route, fill and GDS. `make views` writes LEF, SPEF, both SDCs, SS and FF Liberty
   (one session a corner), GDS and netlist.
-- Routing: the layout of `final-4` routes with no violation by `make`, and so does the full route of its eco.
-- DRC: 0 markers beyond a stock block's in `final-4`, with the M7 straps that join M6 to M8 (commit `e8e680c`) in place
+- Hold at every corner in both modes: +3.3 ps at FF, +15.1 ps at SS, +15.8 ps at TT in `final-5`, where the eco
+  repaired to 15 ps and kept every clock wire through its full route (-10.9 ps at FF in `final-4`).
+- Routing: the layout routes with no violation by `make`, and so does the full route of its eco (`final-4`, `final-5`).
+- DRC: 0 markers beyond a stock block's in `final-4` and `final-5`, with the M7 straps that join M6 to M8 (commit `e8e680c`) in place
   of the grid's stacks from M5 to M8, which drew the 127 markers of `final-3`.
-- Static drop: 1.47% on VDD and 1.34% on VSS in `final-4`, with M5 straps every 7.2 um (3.03% and 3.31% in `final-3`).
+- Static drop: 1.48% on VDD and 1.35% on VSS in `final-5`, with M5 straps every 7.2 um (3.03% and 3.31% in `final-3`).
 - Clock-pin slew at TT: 54.4 ps in `final-4`, with port-register buffers that drive at most 8 registers each
-  (96.3 ps at 420 pins in `final-3`).
-- `make signoff` runs the whole sign-off, the own checks and the views check as one command (run `final-4`).
+  (96.3 ps at 420 pins in `final-3`); `final-5` put one pin over again (see Open).
+- `make signoff` runs the whole sign-off, the own checks and the views check as one command (runs `final-4`, `final-5`).
 - Own checks on the final layout: four-state reset simulation (no unknown control output in 48 cycles), scan shift
   through all 16 chains, design figures. Each is seen to fail on its bad input in `tests/cases/`.
 - The hand-off views are read by other tools in `make views-check` (scripts/check_views.tcl and
@@ -91,26 +92,25 @@ Closed:
 - Coverage is judged in CI.
 - A bench check bounds the bank-conflict stall of a held op to one cycle in every run (design review DR8).
 - The registers on port paths are held near the mean clock arrival after the tree (flow/port_skew.tcl): 957 core_clk
-  port registers within 46.5 ps at SS in `final-4`.
+  port registers within 45.5 ps at SS in `final-5`.
 
 Open:
-- Hold at FF, -10.9 ps at two scan-chain heads in tile 3 in each mode (`final-4`). The eco repaired hold to 10 ps at
-  WC, BC and TC and then routed every signal net again, the clock nets too, which took up to 21 ps from the repaired
-  paths. The eco now repairs hold to 15 ps and keeps the wires of every clock net that no new or changed cell is on
-  (commits `b216f1d` and `418e776`); no run has finished with it. Its run with `b216f1d` found 3,074 endpoints under
-  15 ps, added 3,071 cells, and kept 971 of 1,862 clock nets, because the release of the new cells' neighbours' nets
-  destroyed the others' wires first; `418e776` leaves those clock nets alone and has not been run.
-- The hold round on the eco's routed result (flow/eco_hold.tcl, `make eco-hold`, commit `8256c96`) added 4 cells on
-  `final-4` and routed their 8 nets incrementally, but its router found 700 metal-spacing violations (185 on M1,
-  515 on M2) in its first pass, which the routed eco result does not have, and the same 700 after its second pass of
-  18 minutes. It was stopped as not converging; the cause is not found. It now acts only on a hold miss, stops after
-  four route passes and fails if a violation is left (commits `2f3bf20`, `f82e895`).
-- Hold at TT is +1.2 ps at the same chain head; the eco and its hold round now repair at TC too.
-- Placed cells: 103,108 after the eco, 2.06 times the requirements' figure of about 50,000. The tree adds about 8,500
-  cells and the repair after global route 3,652 hold buffers. The locked planned size (`cells` in
-  `signoff/zinnia_vrf.limits.toml`) is 100,000, twice the requirements' figure.
+- Slew at FF: 19 loads of one net (`net7860`, a BUFx10 to 86 loads) see up to 334 ps against Liberty's 320 ps in
+  `final-5`, after 101 ps of wire delay; the eco's full route lengthened the net, and a faster flavour of its driver
+  does not mend it. Clock-pin slew at TT: 60.024 ps at one pin of a gated leaf net in `final-5`. The hold round
+  (flow/eco_hold.tcl) now swaps that leaf's driver to its SLVT flavour (58.5 ps on its own extraction, hold
+  unchanged) and buffers the data net with `repair_design` (one buffer), routing the two nets again. Its run had not
+  finished when this was written.
+- The hold round's incremental route reports metal spacing violations in wires that it did not touch: 700 on M1 and
+  M2 on `final-4`, the same after a second pass, and 442 on `final-5` after its first, the same halfway through its
+  second, where the eco's own route ended with none. The cause is not found. The round now routes one pass and fails
+  only on a violation that touches a net it routed (flow/route_violations.tcl, with its cases in `tests/cases/`); the
+  others are left to sign-off's DRC and routing checks, which read the layout itself.
+- Placed cells: 106,000 after the eco of `final-5`, 2.12 times the requirements' figure of about 50,000. The tree
+  adds about 8,500 cells, the repair after global route 3,652 hold buffers and the eco's 15 ps hold margin 3,071 cells.
+  The locked planned size (`cells` in `signoff/zinnia_vrf.limits.toml`) is 100,000, twice the requirements' figure.
 - The eco's incremental route met DRT-1231 in `final-3` at other pins on each try, so the eco routes every signal net
-  again, which takes about 70 minutes; up to `final-4` it moved the clock wires too.
+  again but the clock nets, which took 93 minutes in `final-5`.
 - One control mutant survives: the reset of the op port's `head_valid`. The register drains into R1 during any reset of
   the minimum width of four cycles, so no legal test can tell it apart.
 - No run writes a command two cycles before a core reset, where the core reset clears the same state (DR5).
