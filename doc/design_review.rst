@@ -6,7 +6,7 @@ Each row gives a fault shown by a failing case, the fix now in the specification
 Rows R1 to R4 come from a second review of the plan.
 Bench runs are the ``+test`` runs of tb/zvrf_tb.sv that design.json lists. Quoted text is a message or report line of the test named.
 Make targets are those of the Makefile, and sign-off checks are named as ``signoff help checks`` lists them.
-Sign-off results on the final layout are those of run ``final-4`` (runs/final-4.rst) unless a row names another.
+Sign-off results on the final layout are those of run ``final-6`` (runs/final-6.rst) unless a row names another.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +51,7 @@ Sign-off results on the final layout are those of run ``final-4`` (runs/final-4.
      - A registered ``sym_tready`` pops a word that was not taken, or sends one twice.
      - moderate
      - ``sym_tready``, ``axil_bready`` and ``axil_rready`` drive their output register's load enable directly, within the port budget.
-     - Bench run ``ready`` drives ``sym_tready`` (40%), ``axil_bready`` and ``axil_rready`` (35%) at random, and every symbol word and AXI4-Lite response is compared. Port budgets are judged by sign-off checks ``sdc`` and ``slack`` (mode ``func``) on the final layout. In ``final-4`` ``sdc`` passes and ``slack`` is met in setup and misses hold at FF by 10.9 ps at two scan-chain heads fed from scan inputs (runs/final-4.rst).
+     - Bench run ``ready`` drives ``sym_tready`` (40%), ``axil_bready`` and ``axil_rready`` (35%) at random, and every symbol word and AXI4-Lite response is compared. Port budgets are judged by sign-off checks ``sdc`` and ``slack`` (mode ``func``) on the final layout. In ``final-4`` ``sdc`` passes and ``slack`` misses hold at FF by 10.9 ps at two scan-chain heads fed from scan inputs (runs/final-4.rst). In ``final-6`` both pass, with setup +18.1 ps at SS and hold +3.3 ps at FF (runs/final-6.rst).
    * - DR8
      - Two writers can take turns against one held op, so its wait is unbounded.
      - minor

@@ -7,36 +7,35 @@ in eight lanes, for 64 chip correlations per cycle. Ops arrive from a DSP core o
 and symbols move on 256-bit AXI4-Stream, and configuration is on AXI4-Lite. The block is a flat ASAP7 hard macro
 at 1.0 GHz at SS with full scan and clock gating.
 
-![Routed layout, M4, M6 and M7, run final-4](runs/final-4.png)
+![Routed layout, M4, M6 and M7, run final-6](runs/final-6.png)
 
 The SRAMs stand in two rows of four, pins facing the tile channels where the engines sit. The op port, issue,
 map registers and sample writer are in the west column and the symbol FIFO in the east column. The picture shows the
-upper routing layers of the routed layout of run `final-4`: the vertical M7 bundles in the two pin channels carry the
+upper routing layers of the routed layout of run `final-6`: the vertical M7 bundles in the two pin channels carry the
 banks' buses, and the evenly spaced vertical lines are the grid's M7 straps.
 
-**Not signed off.** Run `final-5` repeats the eco of the third pass with hold repaired to 15 ps and every clock wire
-kept through its full route. Hold now passes at every corner in both modes (+3.3 ps at FF), and so do setup, DRC,
-static drop, routing and LVS, but its whole sign-off fails two checks, each at one net: `electrical`, where 19 loads
-of one data net see up to 334 ps of slew at FF against Liberty's 320 ps, and `clocks`, where one clock pin sees
-60.024 ps at TT against the specification's 60 ps. The eco's hold round (`make eco-hold`) now mends both: it swaps the
-clock net's driver to its SLVT flavour (58.5 ps on its own extraction) and buffers the data net, which it routes
-again. Its first run with these changes had not finished when this was written. The placed cell count (2.12 times
-the requirements' figure) fails the project's own check.
+**Signed off: `SIGNOFF PASS`** (run `final-6`, commit `53799ae`). The whole sign-off of the final layout passes all 28
+of its checks that apply, in both modes and at every corner: setup +18.1 ps at SS, hold +3.3 ps at FF, no slew,
+capacitance, DRC, routing or LVS miss, static drop 1.48% and 1.35%. The layout comes from the third pass's detailed
+route, the eco with hold repaired to 15 ps and every clock wire kept (`final-5`), and the eco's hold round, which
+swapped one clock leaf driver to its SLVT flavour and buffered one data net whose wire the eco's route had lengthened.
+One project target stays missed: the placed cell count, 2.12 times the requirements' figure, fails the project's own
+check and stands in `signoff/pending`.
 
 ## Targets
 
-Figures come from run `final-5` (`runs/final-5.rst`): RTL of commit `fa77da1`, layout by `make` with the flow of commit
-`e8e680c` through detailed route and the eco of `5a61240`, sign-off by `make signoff`
-(`signoff run signoff/zinnia_vrf.toml --record`, pass4 checkout of `683a0ac`) unless another source is named. Figures
-through an SRAM rest on its typical-only Liberty and are estimates.
+Figures come from run `final-6` (`runs/final-6.rst`): RTL of commit `fa77da1`, layout by `make` with the flow of commit
+`e8e680c` through detailed route, the eco of `5a61240` (`final-5`) and the hold round of `53799ae`, sign-off by
+`make signoff` (`signoff run signoff/zinnia_vrf.toml --record`, pass4 checkout of `53799ae`) unless another source is
+named. Figures through an SRAM rest on its typical-only Liberty and are estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Setup at SS | 1.0 ns core_clk, 2.0 ns cfg_clk, 30 ps uncertainty, 5% OCV | +18.0 ps; +166.8 ps at TT, +231.9 ps at FF; TNS 0 | met |
+| Setup at SS | 1.0 ns core_clk, 2.0 ns cfg_clk, 30 ps uncertainty, 5% OCV | +18.1 ps; +167.1 ps at TT, +231.9 ps at FF; TNS 0 | met |
 | Hold, every corner | 10 ps uncertainty | +3.3 ps at FF, +15.1 ps at SS, +15.8 ps at TT, in both modes | met |
-| Slew and capacitance | Liberty's 320 ps and limits | 19 pins over at FF, worst 334 ps, all loads of one net; 0 over at SS and TT; capacitance 0 over | missed, listed |
+| Slew and capacitance | Liberty's 320 ps and limits | 0 pins over at every corner, worst 295.1 ps at FF (334 ps at 19 pins in `final-5`) | met |
 | Port registers against the mean arrival | within 50 ps (core_clk) | 45.5 ps at SS, 34.7 ps at TT, 29.6 ps at FF (957 registers) | met |
-| Clock-pin slew at TT | at most 60 ps | 60.024 ps at 1 of 13,523 pins (`u_gather.word[220]`); 58.5 ps on the hold round's extraction after its flavour swap, not yet signed off | missed, listed |
+| Clock-pin slew at TT | at most 60 ps | 58.5 ps, 0 of 13,523 pins over (60.024 ps in `final-5`) | met |
 | SRAM clock lead at FF | at least 60 ps | 71.9 to 78.1 ps after the tree (`tree-2`); 90.3 and 90.4 ps routed at the two banks of tile 0, the only ones the stage report reached (`final-4`) | met where measured |
 | Throughput | at least 64 chip correlations per cycle | 64.000 (bench run `workload`, sign-off `goals`) | met |
 | Issue to accumulator | at most 7 cycles | 6 cycles under random stalls (bench run `stalls`) | met on RTL and on both netlists (`gatesim`) |
@@ -44,14 +43,14 @@ through an SRAM rest on its typical-only Liberty and are estimates.
 | Utilization at start | 56% | 56.03% (`scripts/design_figures.tcl`), 60.11% after the eco | met |
 | Outline | about 1.4:1 | core 249.696 x 177.120 um (44,226 um2, 1.41:1), die 254.016 x 181.440 um (46,089 um2) | met |
 | SLVT share | at most 32% of cells | 4.67% | met |
-| Placed cells | about 50,000 | 90,510 placed, 106,000 after routing and the eco | missed, listed |
+| Placed cells | about 50,000 | 90,510 placed, 106,001 after routing, the eco and its hold round | missed, listed |
 | Static IR drop | at most 3% per rail | VDD 1.48%, VSS 1.35% at 87.16 mW (TT, workload) | met |
-| Routing, LVS | clean | 0 router violations, 0 opens and shorts, 810,816 um of wire; 0 wires missing from the GDS | met |
+| Routing, LVS | clean | 0 violations, opens and shorts, 810,819 um of wire; 0 wires missing from the GDS | met |
 | DRC | clean | 0 markers beyond a stock block's, in 99 of 494 windows | met |
 | Coverage | 90% lines and branches | 100% of 294 lines, 100% of 130 branches | met |
 | Mutants | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | met |
 | Hand-off views | read by another tool | 38 of 38 checks of `make views-check-run` on the views of `final-4`; five bad cases fail | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed, `electrical` and `clocks` failed, each at one net | not signed off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, six not applicable | met |
 
 ## State
 
@@ -68,15 +67,19 @@ Closed:
 - Constraints for `func` and `shift`, and the flow through synthesis, scan, floorplan, placement, clock tree, global
   route with its own repair, detailed route, fill and GDS. `make views` writes LEF, SPEF, both SDCs, SS and FF Liberty
   (one session a corner), GDS and netlist.
-- Hold at every corner in both modes: +3.3 ps at FF, +15.1 ps at SS, +15.8 ps at TT in `final-5`, where the eco
-  repaired to 15 ps and kept every clock wire through its full route (-10.9 ps at FF in `final-4`).
-- Routing: the layout routes with no violation by `make`, and so does the full route of its eco (`final-4`, `final-5`).
-- DRC: 0 markers beyond a stock block's in `final-4` and `final-5`, with the M7 straps that join M6 to M8 (commit `e8e680c`) in place
+- Sign-off: `SIGNOFF PASS` on the final layout of `final-6`, by `make signoff`.
+- Hold at every corner in both modes: +3.3 ps at FF, +15.1 ps at SS, +15.8 ps at TT in `final-5` and `final-6`, where
+  the eco repaired to 15 ps and kept every clock wire through its full route (-10.9 ps at FF in `final-4`).
+- Slew: 0 pins over Liberty's limit at every corner in `final-6`; the eco's hold round buffered the one net that the
+  eco's route had put over at FF (flow/eco_hold.tcl).
+- Routing: the layout routes with no violation by `make`, and so does the full route of its eco (`final-4`, `final-5`);
+  sign-off's routing check finds 0 violations, opens and shorts in `final-6`.
+- DRC: 0 markers beyond a stock block's in `final-4`, `final-5` and `final-6`, with the M7 straps that join M6 to M8 (commit `e8e680c`) in place
   of the grid's stacks from M5 to M8, which drew the 127 markers of `final-3`.
-- Static drop: 1.48% on VDD and 1.35% on VSS in `final-5`, with M5 straps every 7.2 um (3.03% and 3.31% in `final-3`).
-- Clock-pin slew at TT: 54.4 ps in `final-4`, with port-register buffers that drive at most 8 registers each
-  (96.3 ps at 420 pins in `final-3`); `final-5` put one pin over again (see Open).
-- `make signoff` runs the whole sign-off, the own checks and the views check as one command (runs `final-4`, `final-5`).
+- Static drop: 1.48% on VDD and 1.35% on VSS in `final-6`, with M5 straps every 7.2 um (3.03% and 3.31% in `final-3`).
+- Clock-pin slew at TT: 58.5 ps in `final-6`, with port-register buffers that drive at most 8 registers each
+  (96.3 ps at 420 pins in `final-3`), and the SLVT flavour on the one leaf driver whose pin `final-5` put at 60.024 ps.
+- `make signoff` runs the whole sign-off, the own checks and the views check as one command (runs `final-4`, `final-5`, `final-6`).
 - Own checks on the final layout: four-state reset simulation (no unknown control output in 48 cycles), scan shift
   through all 16 chains, design figures. Each is seen to fail on its bad input in `tests/cases/`.
 - The hand-off views are read by other tools in `make views-check` (scripts/check_views.tcl and
@@ -92,21 +95,15 @@ Closed:
 - Coverage is judged in CI.
 - A bench check bounds the bank-conflict stall of a held op to one cycle in every run (design review DR8).
 - The registers on port paths are held near the mean clock arrival after the tree (flow/port_skew.tcl): 957 core_clk
-  port registers within 45.5 ps at SS in `final-5`.
+  port registers within 45.5 ps at SS in `final-6`.
 
 Open:
-- Slew at FF: 19 loads of one net (`net7860`, a BUFx10 to 86 loads) see up to 334 ps against Liberty's 320 ps in
-  `final-5`, after 101 ps of wire delay; the eco's full route lengthened the net, and a faster flavour of its driver
-  does not mend it. Clock-pin slew at TT: 60.024 ps at one pin of a gated leaf net in `final-5`. The hold round
-  (flow/eco_hold.tcl) now swaps that leaf's driver to its SLVT flavour (58.5 ps on its own extraction, hold
-  unchanged) and buffers the data net with `repair_design` (one buffer), routing the two nets again. Its run had not
-  finished when this was written.
 - The hold round's incremental route reports metal spacing violations in wires that it did not touch: 700 on M1 and
-  M2 on `final-4`, the same after a second pass, and 442 on `final-5` after its first, the same halfway through its
-  second, where the eco's own route ended with none. The cause is not found. The round now routes one pass and fails
-  only on a violation that touches a net it routed (flow/route_violations.tcl, with its cases in `tests/cases/`); the
-  others are left to sign-off's DRC and routing checks, which read the layout itself.
-- Placed cells: 106,000 after the eco of `final-5`, 2.12 times the requirements' figure of about 50,000. The tree
+  M2 on `final-4`, the same after a second pass, and 432 on `final-6` after two iterations, 401 of them naming a clock
+  net, where the eco's own route ended with none. The cause is not found. The round fails only on a violation that
+  touches a net it routed (flow/route_violations.tcl, with its cases in `tests/cases/`); the others are left to
+  sign-off's DRC and routing checks, which pass the layout. `ECO_HOLD_ROUTE_PASSES = 1` gives two router iterations.
+- Placed cells: 106,001 after the eco and its hold round (`final-6`), 2.12 times the requirements' figure of about 50,000. The tree
   adds about 8,500 cells, the repair after global route 3,652 hold buffers and the eco's 15 ps hold margin 3,071 cells.
   The locked planned size (`cells` in `signoff/zinnia_vrf.limits.toml`) is 100,000, twice the requirements' figure.
 - The eco's incremental route met DRT-1231 in `final-3` at other pins on each try, so the eco routes every signal net
