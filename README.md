@@ -20,7 +20,9 @@ capacitance, DRC, routing or LVS miss, static drop 1.48% and 1.35%. The layout c
 route, the eco with hold repaired to 15 ps and every clock wire kept (`final-5`), and the eco's hold round, which
 swapped one clock leaf driver to its SLVT flavour and buffered one data net whose wire the eco's route had lengthened.
 One project target stays missed: the placed cell count, 2.12 times the requirements' figure, fails the project's own
-check and stands in `signoff/pending`.
+check and stands in `signoff/pending`, so `make signoff` itself exits with an error after its last step. The own
+checks and the views check pass otherwise (four-state reset, scan shift through 16 chains, SLVT 4.67%, 38 of 38
+views checks, and every bad case fails as intended).
 
 ## Targets
 
@@ -49,7 +51,7 @@ named. Figures through an SRAM rest on its typical-only Liberty and are estimate
 | DRC | clean | 0 markers beyond a stock block's, in 99 of 494 windows | met |
 | Coverage | 90% lines and branches | 100% of 294 lines, 100% of 130 branches | met |
 | Mutants | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | met |
-| Hand-off views | read by another tool | 38 of 38 checks of `make views-check-run` on the views of `final-4`; five bad cases fail | met |
+| Hand-off views | read by another tool | 38 of 38 checks of `make views-check` on the views of `final-6`; five bad cases fail | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, six not applicable | met |
 
 ## State
@@ -86,8 +88,8 @@ Closed:
   scripts/check_views_gds.py): the LEF on the routed database's technology, the netlist's ports, both timing models
   linked under a top in OpenSTA and read by Yosys, each mode's SDC in OpenSTA on the netlist with the SPEF (clocks,
   `check_setup`, a delay on every port), the SPEF's annotation of every net of more than one pin, and the GDS in
-  KLayout (one top cell, the LEF's outline, eight SRAMs, a label for every signal pin). `make views-check-run` on a
-  copy of the views of `final-4` passed all 38 checks, and its five bad cases (`tests/cases/views_*`: an FF model
+  KLayout (one top cell, the LEF's outline, eight SRAMs, a label for every signal pin). It passed all 38 checks on
+  the views of `final-6` (by `make signoff`), and its five bad cases (`tests/cases/views_*`: an FF model
   with the SS delays, a LEF without `op_valid`, a func SDC without its input delay, a SPEF without one net and a GDS
   without one label) each failed its own check and no other. In shift mode OpenSTA leaves the scan flops' inputs
   untimed behind `scan_en` at 1, so the check there only requires each endpoint untimed in shift to be timed in func.
