@@ -128,7 +128,9 @@ The test command is `bash .ci/run` (also `make test`). It runs the model self-te
 sign-off (lock, design, bench, coverage, mutants), the flow through placement with its constraint checks,
 `signoff run --early` on the placed database, the floorplan check and the own checks with their bad cases.
 A rehearsal from a fresh clone of commit `418e776`, with an empty HOME, passed its nine steps in 28 minutes, most of
-it synthesis and placement on 7 threads.
+it synthesis and placement on 7 threads. A second, from a fresh clone of commit `7f58fbc` with every variable but
+PATH and an empty HOME cleared, passed seven steps in about 22 minutes and failed `checks` and `checks-cases`, whose
+cell models need `FLOW_HOME`; `.ci/run` now sets it to the flow's default, and both steps then passed in that clone.
 
 Stages: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make eco-hold`,
 `make final`,
