@@ -102,16 +102,21 @@ $(RESULTS)/final.$(final_hash).stamp: | $(RESULTS)/eco_hold.$(eco_hold_hash).sta
 # of its own, because a second corner in the same session takes the first one's clock-to-output.
 VIEWS := $(PROJECT)/build/views
 VIEWS_RUN = $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/views.tcl VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_OUT=$(VIEWS)
+views_hash := $(call hash,$(PROJECT)/flow/views.tcl $(addprefix $(PROJECT)/constraints/,zinnia_vrf_func.sdc zinnia_vrf_shift.sdc),$(final_hash))
 
 .PHONY: views
-views: final
+views: $(RESULTS)/views.$(views_hash).stamp
+
+$(RESULTS)/views.$(views_hash).stamp: | $(RESULTS)/final.$(final_hash).stamp
 	rm -rf $(VIEWS)
+	rm -f $(RESULTS)/views.*.stamp
 	$(VIEWS_RUN) VIEWS_MODE=func RUN_LOG_NAME_STEM=views_func
 	$(VIEWS_RUN) VIEWS_MODE=shift RUN_LOG_NAME_STEM=views_shift
 	$(VIEWS_RUN) VIEWS_CORNER=WC RUN_LOG_NAME_STEM=views_ss
 	$(VIEWS_RUN) VIEWS_CORNER=BC RUN_LOG_NAME_STEM=views_ff
 	cp $(RESULTS)/6_final.gds $(VIEWS)/zinnia_vrf.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/zinnia_vrf.v
+	touch $@
 
 # the views as another tool reads them: the LEF on the routed database's technology, the netlist's ports, the
 # timing models in OpenSTA under a top and in Yosys, each mode's SDC in OpenSTA on the netlist with the SPEF, and

@@ -23,7 +23,13 @@ over 59 ps at TT to its SLVT flavour, loaded the parasitics again, and buffered 
 the gated clocks of the map registers and the op port, and the rest name VDD or VSS and the nets of the port-register
 clock buffers: 85 on M1, 345 on M2 and 2 on M3, none on the two nets that the round routed. These clock wires are those
 of the eco result, which the eco's own route had finished with no violation and which sign-off's routing and DRC
-checks pass below. Why the router reads them as spacing violations when it loads them again is not found.
+checks pass below.
+
+A later reading of the router's report and of the final database explains them as the clock tree's non-default
+rule. 418 clock nets carry the tree's rule (``CTS_NDR_*``), which doubles the spacing on M1 to M3 to 36 nm, and each of
+the 432 markers names one of them. Each marker box measures 18 to 34 nm across in one direction, at least the 18 nm
+default spacing of those layers that the DRC deck holds, and under the rule's 36 nm. Why the eco's own route, with the
+same clock wires, ended with no such marker was not found.
 
 Sign-off
 --------

@@ -1,0 +1,178 @@
+Zinnia-VRF integration notes
+============================
+
+``zinnia_vrf`` is delivered as a flat hard macro. Every view below comes from ``make views`` on the final layout and
+is written to ``build/views/``. Figures in this document are those of run ``final-6`` (runs/final-6.rst) unless
+another run is named.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``zinnia_vrf.gds``
+     - Layout, with the SRAM abstracts and the standard cells merged
+   * - ``zinnia_vrf.lef``
+     - Abstract: class ``BLOCK``, pins, and obstructions on every occupied layer from M1 to M9
+   * - ``zinnia_vrf.v``
+     - Final netlist, with scan and the clock tree
+   * - ``zinnia_vrf.spef``
+     - Parasitics extracted from the final layout
+   * - ``zinnia_vrf_ss.lib``, ``zinnia_vrf_ff.lib``
+     - Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each written in a session with one corner loaded
+   * - ``zinnia_vrf_func.sdc``, ``zinnia_vrf_shift.sdc``
+     - The block's constraints for each mode, as OpenSTA resolved them on the routed clock tree
+
+``make views-check`` reads the views back in OpenROAD, OpenSTA, Yosys and KLayout. It passed all 38 of its checks on
+the views of ``final-6``.
+
+Placement
+---------
+
+The die is 254.016 x 181.440 um (46,089 um2). The timing models give this footprint as the cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+   * - West
+     - ``op_*`` in the middle band, ``smp_tdata`` split over the upper and lower SRAM rows
+     - M4
+   * - East
+     - ``sym_*``, in the same arrangement
+     - M4
+   * - South, under the west column
+     - ``axil_*``, ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``, ``scan_*``
+     - M5
+   * - Over the core
+     - ``VDD`` and ``VSS`` straps
+     - M9
+
+The op port and the sample stream face the DSP core, so an instance is placed as drawn (R0) or mirrored about the
+x axis (MX). A copy mirrored about the y axis puts these pins on the far side. Signals inside the block use M1 to M7,
+and the abstract obstructs every layer over the whole die, so the top routes no signal across the block.
+
+Clocks
+------
+
+``core_clk`` (1.0 ns) and ``cfg_clk`` (2.0 ns) must arrive at their pins with rising edges aligned, because paths
+between the two domains are timed as single-cycle paths of 1.0 ns with no synchronizer. The block's own trees are
+balanced against each other at the registers that cross, from the pins. A skew between the two pins at the top adds
+directly to those paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Insertion delay at SS
+     - Insertion delay at FF
+   * - ``core_clk``
+     - 13,448
+     - 211.3 to 480.9 ps
+     - 202.9 to 272.6 ps, mean 250.5 ps
+   * - ``cfg_clk``
+     - 75
+     - 379.2 to 439.7 ps
+     - 227.8 to 229.7 ps, mean 228.9 ps
+
+The SS figures come from the design figures of ``make signoff`` (report_clock_latency over every clock pin, the
+SRAMs' included, with the derates of the ``func`` constraints). The FF figures come from the stage report of the
+final layout at FF in ``func`` and cover the registers alone, midway between their early and late arrival.
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival at the block's port registers. Each input has its maximum delay
+outside the block and a minimum of 0, and each output allows the same maximum outside. The timing models carry the
+block's side of these paths, clock insertion included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block, each way
+   * - ``op_*``
+     - ``core_clk``
+     - 400 ps
+   * - ``smp_*``
+     - ``core_clk``
+     - 500 ps
+   * - ``sym_*``
+     - ``core_clk``
+     - 450 ps
+   * - ``axil_*``
+     - ``cfg_clk``
+     - 900 ps
+   * - ``core_rst_n``, ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``core_clk``
+     - 400 ps
+   * - ``cfg_rst_n``, ``scan_in[15]``, ``scan_out[15]``
+     - ``cfg_clk``
+     - 800 ps
+
+``sym_tready``, ``axil_bready`` and ``axil_rready`` drive the load enable of their output register directly, so the
+top must not register them on the way in. Inputs are modelled as driven by ``BUFx2_ASAP7_75t_R`` and outputs
+loaded with 10 fF. The latest clock-to-output arc is 655.0 ps in the SS model and 418.0 ps in the FF model.
+
+Hold inside the block is met by 3.3 ps at FF, on a scan path from ``u_symbol_out.sym_tdata[109]`` to a lane
+accumulator of tile 3. A top that times the block flat can read a few picoseconds less than the block alone.
+
+Derates
+-------
+
+The timing models carry no on-chip variation. The block itself is signed off with 5% derates, early and late, on
+cells and nets, and 10% on the SRAM cells, whose Liberty is typical only. The top applies its own derate to the
+model, for example ``set_timing_derate -late -cell_delay 1.05 [get_lib_cells zinnia_vrf_ss/zinnia_vrf]``. Every
+figure through an SRAM is an estimate.
+
+Power
+-----
+
+The supply pins are ``VDD`` and ``VSS``, twelve M9 straps each. The block draws 87.16 mW at TT on the bench's
+sustained workload, 51.97 mW of it in the SRAMs by their typical Liberty. The drop analysis takes 3.5 mW for each
+SRAM, as the block requirements give. With ideal supplies on the twelve straps of each rail, the block's own static
+drop is 1.48% on ``VDD`` (10.4 mV) and 1.35% on ``VSS`` (9.4 mV). The requirements' limit of 3% a rail is shared between the levels, so the top's grid has 1.52% on ``VDD``
+and 1.65% on ``VSS`` to the block's pins.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are synchronous and active low, with a minimum width of four cycles of their clock.
+Either can be asserted alone. The AXI4-Lite master must be idle while ``cfg_rst_n`` alone is asserted. The outcomes
+at the ports are given in the interface document (Zinnia-VRF interface, Resets).
+
+Scan
+----
+
+In ``shift`` both clocks run at 10 ns and ``scan_en`` is 1. The chains run from ``scan_in[n]`` to ``scan_out[n]``.
+The ASAP7 scan flop has an inverted output only, so a chain with an odd number of flops inverts its data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Inverted
+   * - 0 to 13
+     - ``core_clk``
+     - 897
+     - yes
+   * - 14
+     - ``core_clk``
+     - 890
+     - no
+   * - 15
+     - ``cfg_clk``
+     - 75
+     - yes
+
+The clock gates take ``scan_en`` on their test enable, and the SRAMs are not written while ``scan_en`` is 1.
+These figures are those of the scan shift simulation of ``make signoff`` on the final netlist.

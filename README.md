@@ -62,13 +62,16 @@ failing test.
 Closed:
 - Specification (`doc/specification.rst`), interface (`doc/interface.rst`) and review table (`doc/design_review.rst`),
   where every finding names the test or run that shows its fix.
+- Integration notes (`doc/integration.rst`): the views, pin sides and orientations, clock insertion delays, port
+  budgets, derates, the block's share of the drop, resets and scan chains, with the figures of `final-6`.
 - RTL of every unit at full size, eight lanes per engine. A command written two `core_clk` cycles before a
   configuration reset is now dropped, as the interface states (bench run `reset_cfg`).
 - Python reference model and self-checking testbench; every bench run passes on the RTL, and on the synthesized and
   final netlists from three random starts and from all ones.
 - Constraints for `func` and `shift`, and the flow through synthesis, scan, floorplan, placement, clock tree, global
   route with its own repair, detailed route, fill and GDS. `make views` writes LEF, SPEF, both SDCs, SS and FF Liberty
-  (one session a corner), GDS and netlist.
+  (one session a corner), GDS and netlist, and writes them again only when the final layout, flow/views.tcl or a
+  mode's constraints change, so that `make signoff` builds them once for the views check and its bad cases.
 - Sign-off: `SIGNOFF PASS` on the final layout of `final-6`, by `make signoff`.
 - Hold at every corner in both modes: +3.3 ps at FF, +15.1 ps at SS, +15.8 ps at TT in `final-5` and `final-6`, where
   the eco repaired to 15 ps and kept every clock wire through its full route (-10.9 ps at FF in `final-4`).
@@ -101,10 +104,13 @@ Closed:
 
 Open:
 - The hold round's incremental route reports metal spacing violations in wires that it did not touch: 700 on M1 and
-  M2 on `final-4`, the same after a second pass, and 432 on `final-6` after two iterations, 401 of them naming a clock
-  net, where the eco's own route ended with none. The cause is not found. The round fails only on a violation that
+  M2 on `final-4`, the same after a second pass, and 432 on `final-6` after two iterations, where the eco's own route
+  ended with none. On `final-6` each of the 432 names one of the 418 clock nets under the tree's non-default rule
+  (36 nm spacing on M1 to M3) and measures 18 to 34 nm across, at least the default spacing of 18 nm
+  (runs/final-6.rst). Why the eco's route did not report them is not found. The round fails only on a violation that
   touches a net it routed (flow/route_violations.tcl, with its cases in `tests/cases/`); the others are left to
-  sign-off's DRC and routing checks, which pass the layout. `ECO_HOLD_ROUTE_PASSES = 1` gives two router iterations.
+  sign-off's DRC and routing checks, which pass the layout. `ECO_HOLD_ROUTE_PASSES = 1` gives two router iterations,
+  which the comment in flow/eco_hold.mk calls passes.
 - Placed cells: 106,001 after the eco and its hold round (`final-6`), 2.12 times the requirements' figure of about 50,000. The tree
   adds about 8,500 cells, the repair after global route 3,652 hold buffers and the eco's 15 ps hold margin 3,071 cells.
   The locked planned size (`cells` in `signoff/zinnia_vrf.limits.toml`) is 100,000, twice the requirements' figure.
@@ -131,6 +137,7 @@ A rehearsal from a fresh clone of commit `418e776`, with an empty HOME, passed i
 it synthesis and placement on 7 threads. A second, from a fresh clone of commit `7f58fbc` with every variable but
 PATH and an empty HOME cleared, passed seven steps in about 22 minutes and failed `checks` and `checks-cases`, whose
 cell models need `FLOW_HOME`; `.ci/run` now sets it to the flow's default, and both steps then passed in that clone.
+CI passed on commit `06ba221` in 1,650 s.
 
 Stages: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make eco-hold`,
 `make final`,
