@@ -81,7 +81,7 @@ Sign-off results on the final layout are those of run ``final-6`` (runs/final-6.
      - An SRAM clock lead of 60 ps set at SS shrinks to about 33 ps at FF and leaves no hold margin at the SRAM inputs.
      - moderate
      - The lead is at least 60 ps at FF, about 110 ps at SS.
-     - Line "SRAM clock lead" of ``make cts-report`` and ``make final-report`` (flow/report_stage.tcl), which has no bound. Hold at FF is judged by sign-off check ``slack`` (hold, fast corner, modes ``func`` and ``shift``) on the final layout. Run ``route-1`` gives a lead of 74.5 to 85.4 ps at FF after the clock tree, with placement parasitics. On the routed layout of ``final-1`` the eight banks lead by 66.2 to 78.8 ps at FF (114.6 to 138.3 ps at SS). No SRAM pin is among the ten worst hold paths of any corner there. In ``final-3`` the lead after the tree is 65.3 to 93.4 ps at FF, and the worst hold path at SS starts at an SRAM read pin with +5.5 ps, while hold at FF misses on scan paths only. In ``final-4`` (``tree-2``) the lead after the tree is 71.9 to 78.1 ps at FF, and the worst hold path at SS starts at an SRAM read pin with +13.4 ps, while hold at FF misses on scan paths only. On the routed layout of ``final-4`` the stage report gives a lead at FF of 90.3 and 90.4 ps for the two banks of tile 0; it had not reached the other six. On ``final-6`` it gives 90.1 ps at FF (142.0 ps at SS) for the even bank of tile 0, and had not reached the other seven when this was written; hold at FF passes there (+3.3 ps, on a scan path).
+     - Line "SRAM clock lead" of ``make cts-report`` and ``make final-report`` (flow/report_stage.tcl), which has no bound. Hold at FF is judged by sign-off check ``slack`` (hold, fast corner, modes ``func`` and ``shift``) on the final layout. Run ``route-1`` gives a lead of 74.5 to 85.4 ps at FF after the clock tree, with placement parasitics. On the routed layout of ``final-1`` the eight banks lead by 66.2 to 78.8 ps at FF (114.6 to 138.3 ps at SS). No SRAM pin is among the ten worst hold paths of any corner there. In ``final-3`` the lead after the tree is 65.3 to 93.4 ps at FF, and the worst hold path at SS starts at an SRAM read pin with +5.5 ps, while hold at FF misses on scan paths only. In ``final-4`` (``tree-2``) the lead after the tree is 71.9 to 78.1 ps at FF, and the worst hold path at SS starts at an SRAM read pin with +13.4 ps, while hold at FF misses on scan paths only. On the routed layout of ``final-4`` the stage report gives a lead at FF of 90.3 and 90.4 ps for the two banks of tile 0; it had not reached the other six. On ``final-6`` it gives 90.1 ps at FF (142.0 ps at SS) for the even bank of tile 0, and a report at FF alone gives 70.1 to 90.2 ps for all eight banks; hold at FF passes there (+3.3 ps, on a scan path).
    * - DR14
      - The cell estimate leaves out hold buffers for shift, the clock tree and repair cells.
      - minor

@@ -85,5 +85,22 @@ input of a lane accumulator of tile 3.
      - 106,000, 4.67%
      - 106,001
 
+The stage report of flow/report_stage.tcl at FF alone, in ``func``, on the final layout and its extraction, gives
+the routed SRAM clock lead over the registers that launch hold paths into each bank, against the specification's
+60 ps:
+
+.. code-block:: text
+
+   hold  BC core_clk  worst      3.3 ps  total        0.0 ps  failing endpoints 0
+   port registers core_clk BC   957 registers, farthest  -29.6 ps from the mean
+   SRAM clock lead g_tile\[0\].u_tile.u_bank_even.u_sram.u_macro  BC   90.1 ps
+   SRAM clock lead g_tile\[0\].u_tile.u_bank_odd.u_sram.u_macro  BC   90.2 ps
+   SRAM clock lead g_tile\[1\].u_tile.u_bank_even.u_sram.u_macro  BC   79.7 ps
+   SRAM clock lead g_tile\[1\].u_tile.u_bank_odd.u_sram.u_macro  BC   77.6 ps
+   SRAM clock lead g_tile\[2\].u_tile.u_bank_even.u_sram.u_macro  BC   70.8 ps
+   SRAM clock lead g_tile\[2\].u_tile.u_bank_odd.u_sram.u_macro  BC   70.1 ps
+   SRAM clock lead g_tile\[3\].u_tile.u_bank_even.u_sram.u_macro  BC   81.0 ps
+   SRAM clock lead g_tile\[3\].u_tile.u_bank_odd.u_sram.u_macro  BC   78.8 ps
+
 The picture runs/final-6.png (scripts/layout_picture.py on the DEF of the final layout, layers M4, M6 and M7) shows
 this layout.

@@ -38,7 +38,7 @@ named. Figures through an SRAM rest on its typical-only Liberty and are estimate
 | Slew and capacitance | Liberty's 320 ps and limits | 0 pins over at every corner, worst 295.1 ps at FF (334 ps at 19 pins in `final-5`) | met |
 | Port registers against the mean arrival | within 50 ps (core_clk) | 45.5 ps at SS, 34.7 ps at TT, 29.6 ps at FF (957 registers) | met |
 | Clock-pin slew at TT | at most 60 ps | 58.5 ps, 0 of 13,523 pins over (60.024 ps in `final-5`) | met |
-| SRAM clock lead at FF | at least 60 ps | 71.9 to 78.1 ps after the tree (`tree-2`); 90.3 and 90.4 ps routed at the two banks of tile 0, the only ones the stage report reached (`final-4`) | met where measured |
+| SRAM clock lead at FF | at least 60 ps | 70.1 to 90.2 ps at the eight banks, routed (stage report of `final-6` at FF) | met |
 | Throughput | at least 64 chip correlations per cycle | 64.000 (bench run `workload`, sign-off `goals`) | met |
 | Issue to accumulator | at most 7 cycles | 6 cycles under random stalls (bench run `stalls`) | met on RTL and on both netlists (`gatesim`) |
 | Gate-level bench | every run on the synthesized and final netlists | 20 of 20 (`gatesim`) | met |
@@ -99,6 +99,11 @@ Closed:
   The timing models carry the footprint as their area.
 - Coverage is judged in CI.
 - A bench check bounds the bank-conflict stall of a held op to one cycle in every run (design review DR8).
+- The stage report (flow/report_stage.tcl, `make final-report`) reads the SDC again once the parasitics are in
+  (commit `eaab9ba`). On `final-4` it had read hold at BC -33.0 ps at 121 endpoints where sign-off read -10.9 ps at 2,
+  because the port budgets counted from clock arrivals without wires; on `final-6` it gives sign-off's setup and hold
+  figures. Run at FF alone on `final-6`, it gives the routed SRAM clock lead of all eight banks, 70.1 to 90.2 ps, in
+  55 minutes, most of it on the port registers.
 - The registers on port paths are held near the mean clock arrival after the tree (flow/port_skew.tcl): 957 core_clk
   port registers within 45.5 ps at SS in `final-6`.
 
@@ -120,11 +125,6 @@ Open:
   the minimum width of four cycles, so no legal test can tell it apart.
 - No run writes a command two cycles before a core reset, where the core reset clears the same state (DR5).
 - The Liberty models carry no derate.
-- The stage report of flow/report_stage.tcl read hold at BC -33.0 ps at 121 endpoints on `final-4`, where sign-off
-  read -10.9 ps at 2 at FF, because it read the SDC ahead of the SPEF, so that the port budgets counted from clock
-  arrivals without wires. It now reads the SDC again once the parasitics are in (commit `eaab9ba`), and on the same
-  layout reads -11.3 ps at the same 2 endpoints. The routed SRAM clock lead at FF is measured for tile 0's two banks
-  only (90.3 and 90.4 ps); the report of the other six was stopped to leave memory to the eco.
 - flow/eco_hold.tcl repeats parts of flow/eco.tcl (repair, legalization, DRT-1231 retry) rather than share them,
   since a change to flow/eco.tcl reruns the eco stage.
 
