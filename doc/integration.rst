@@ -122,7 +122,10 @@ top must not register them on the way in. Inputs are modelled as driven by ``BUF
 loaded with 10 fF. The latest clock-to-output arc is 655.0 ps in the SS model and 418.0 ps in the FF model.
 
 Hold inside the block is met by 3.3 ps at FF, on a scan path from ``u_symbol_out.sym_tdata[109]`` to a lane
-accumulator of tile 3. A top that times the block flat can read a few picoseconds less than the block alone.
+accumulator of tile 3. Six endpoints at FF are under 10 ps, five of them scan inputs and one a data input. The
+sign-off command's notes on closing report hold inside an ASAP7 block read 4 to 6 ps worse by a top that times it
+flat than by the block alone, so these endpoints may miss hold at such a top. A top that times the block flat at
+FF should repair them there; the block's own hold round to 10 ps has not been run on this layout.
 
 Derates
 -------

@@ -124,6 +124,12 @@ Open:
 - One control mutant survives: the reset of the op port's `head_valid`. The register drains into R1 during any reset of
   the minimum width of four cycles, so no legal test can tell it apart.
 - No run writes a command two cycles before a core reset, where the core reset clears the same state (DR5).
+- Hold at FF is met by 3.3 ps, and six endpoints at FF are under 10 ps (five scan inputs, one data input). The
+  sign-off command's notes on closing report hold inside an ASAP7 block 4 to 6 ps worse when a top times it flat,
+  so these may miss at the top (doc/integration.rst). A hold round that buffers each endpoint under 10 ps by
+  `insert_buffer`, since `repair_timing -hold` re-estimated the worst FF endpoint at 10.8 ps and repaired nothing, is
+  on branch `hold-margin` (commit `fd5af03`). Its endpoint choice and buffer insertion ran on a placed database in a
+  probe (three endpoints gained 9 to 11 ps by the placement estimate), but it has not run on the layout.
 - The Liberty models carry no derate.
 - flow/eco_hold.tcl repeats parts of flow/eco.tcl (repair, legalization, DRT-1231 retry) rather than share them,
   since a change to flow/eco.tcl reruns the eco stage.
@@ -137,7 +143,9 @@ A rehearsal from a fresh clone of commit `418e776`, with an empty HOME, passed i
 it synthesis and placement on 7 threads. A second, from a fresh clone of commit `7f58fbc` with every variable but
 PATH and an empty HOME cleared, passed seven steps in about 22 minutes and failed `checks` and `checks-cases`, whose
 cell models need `FLOW_HOME`; `.ci/run` now sets it to the flow's default, and both steps then passed in that clone.
-CI passed on commit `06ba221` in 1,650 s.
+CI passed on commit `06ba221` in 1,650 s. A third rehearsal, on a new machine from a fresh clone of commit `deb74ce`
+with every variable but PATH cleared and an empty HOME, passed all nine steps in 1,558 s (synthesis and placement
+905 s).
 
 Stages: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make eco-hold`,
 `make final`,
