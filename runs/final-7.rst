@@ -1,0 +1,56 @@
+Rebuild from a clean build folder, and the hold round to 10 ps
+==============================================================
+
+``make eco NUM_CORES=14`` (``make place`` on 8 threads before it) ran on a new machine from an empty build folder, in a
+checkout of commit ``fd5af03``, whose flow through the eco is that of ``final-5`` and ``final-6`` (the stage hashes of
+synthesis to eco are equal). It shows whether ``make`` rebuilds the signed-off layout from committed files, and it
+gives the eco result on which the hold round of ``fd5af03`` runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Figure of the rebuild
+     - Same figure in the earlier run
+   * - Synthesis, floorplan, placement (8 threads)
+     - 13 minutes together
+     -
+     -
+   * - Clock tree
+     - 43 minutes
+     -
+     -
+   * - Global route and its repair
+     - 46 minutes (hold repair 2,132 s)
+     - 102,929 cells; setup +9.9 ps at WC, hold +11.7 ps at BC on global-route parasitics
+     - 102,929; +9.9 ps, +11.7 ps (``route-4``)
+   * - Detailed route
+     - 82 minutes, 4,810 s in the router, peak 39.7 GB
+     - violations by iteration 22,379, 2,214, 1,113, 25, 1, 1, 0; 808,787 um of wire
+     - 22,379, 2,214, 1,113, 25, 1, 1, 0 (``final-4``)
+   * - Eco, before its repair, on its own extraction
+     -
+     - setup +3.7 ps at WC; hold -28.7 / -27.3 / -26.0 ps at WC / BC / TC, 11 endpoints
+     - +3.7 ps; -28.7 / -27.3 / -26.0 ps, 11 endpoints (``final-4``, ``final-5``)
+   * - Eco: repair and full route of every signal net but the clock nets
+     - 111 minutes, 5,430 s in the router, peak 43.1 GB
+     - 3,071 new cells (2,731 hold buffers, 15 slew buffers), one changed; violations 23,747, 2,200, 1,460, 30, 8, 8,
+       0; 810,816 um of wire; after: setup +18.0 ps at WC, hold +15.1 / +3.3 / +15.8 ps at WC / BC / TC, 19 slew
+       misses
+     - the same in every figure (``final-5``)
+
+The rebuild gives the layouts of ``route-4``, ``final-4``'s detailed route and ``final-5``'s eco in every figure that
+the stages print, so ``make`` reproduces the signed-off layout's inputs from committed files. ``final-6`` is the hold
+round of commit ``53799ae`` on this eco result; the rebuild does not rerun that round, since the checkout carries the
+changed round below. Placement ran on 8 threads and the later stages on 14; ``route-4`` ran on 8 threads and
+``final-4`` and ``final-5`` on 14.
+
+Hold round to 10 ps
+-------------------
+
+The round of commit ``fd5af03`` (flow/eco_hold.tcl) chooses the hold endpoints under ``ECO_HOLD_ROUND_MARGIN`` (10 ps)
+on the eco's extraction at WC, BC and TC, skips any whose setup slack is under ``ECO_HOLD_SETUP_RESERVE`` (50 ps),
+and puts one ``BUFx2_ASAP7_75t_L`` ahead of each with ``insert_buffer -load_pins``. In the run of commit ``3d98895``
+on the eco result of ``final-5``, ``repair_timing -hold -hold_margin 10`` had found the 6 endpoints but read the worst
+at 10.8 ps by its own estimate, against 3.3 ps on the extraction, and inserted nothing.

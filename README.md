@@ -85,6 +85,10 @@ Closed:
 - Clock-pin slew at TT: 58.5 ps in `final-6`, with port-register buffers that drive at most 8 registers each
   (96.3 ps at 420 pins in `final-3`), and the SLVT flavour on the one leaf driver whose pin `final-5` put at 60.024 ps.
 - `make signoff` runs the whole sign-off, the own checks and the views check as one command (runs `final-4`, `final-5`, `final-6`).
+- Rebuild from committed files: `make eco` from an empty build folder on a new machine (run `final-7`, checkout of
+  `fd5af03`, whose stages through the eco equal this commit's) gave the layouts of `route-4`, `final-4`'s detailed route
+  and `final-5`'s eco in every figure that the stages print: 102,929 cells after global route, the router's violations
+  by iteration, 810,816 um of wire, and setup +18.0 ps, hold +3.3 ps at FF after the eco, in 4 hours 42 minutes of stages.
 - Own checks on the final layout: four-state reset simulation (no unknown control output in 48 cycles), scan shift
   through all 16 chains, design figures. Each is seen to fail on its bad input in `tests/cases/`.
 - The hand-off views are read by other tools in `make views-check` (scripts/check_views.tcl and
