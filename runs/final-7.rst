@@ -54,3 +54,27 @@ on the eco's extraction at WC, BC and TC, skips any whose setup slack is under `
 and puts one ``BUFx2_ASAP7_75t_L`` ahead of each with ``insert_buffer -load_pins``. In the run of commit ``3d98895``
 on the eco result of ``final-5``, ``repair_timing -hold -hold_margin 10`` had found the 6 endpoints but read the worst
 at 10.8 ps by its own estimate, against 3.3 ps on the extraction, and inserted nothing.
+
+On the eco result of this rebuild (checkout of ``fd5af03``, 14 threads, 52 minutes), the round swapped the same clock
+leaf driver to SLVT as in ``final-6``, buffered the one net over the slew limit, and put a delay buffer ahead of each
+of the six endpoints under 10 ps. Its own timing after the route is on a new extraction:
+
+.. code-block:: text
+
+   eco_hold: g_tile[3].u_tile.u_engine.g_lane[6].u_lane.accumulator_q[18]$_SDFF_PN0_/SI at hold 3.3 ps, setup 828.841553 ps
+   eco_hold: g_tile[3].u_tile.u_engine.g_lane[6].u_lane.accumulator_q[19]$_SDFF_PN0_/SI at hold 3.4 ps, setup 828.221802 ps
+   eco_hold: g_tile[3].u_tile.u_engine.g_lane[6].u_lane.accumulator_q[17]$_SDFF_PN0_/SI at hold 3.7 ps, setup 829.395264 ps
+   eco_hold: g_tile[0].u_tile.beat_word[233]$_DFF_P_/D at hold 6.7 ps, setup 755.901306 ps
+   eco_hold: g_tile[3].u_tile.u_engine.result[123]$_SDFF_PP1_/SI at hold 6.9 ps, setup 828.040222 ps
+   eco_hold: g_tile[3].u_tile.u_engine.result[103]$_SDFF_PP1_/SI at hold 7.9 ps, setup 825.487122 ps
+   eco_hold: 6 hold endpoints under 10 ps to buffer
+   eco_hold: 7 new or changed cells, 14 nets to route again, 0 of them clock nets
+   eco_hold: 432 routing violations left (432 Metal Spacing), 0 of them on the 14 nets routed again
+   eco_hold: after setup 18.1 ps, hold 10.6 ps, 0 hold endpoints failing, 0 slew violations
+   eco_hold: after WC setup 18.1 ps, hold 15.1 ps
+   eco_hold: after BC setup 231.7 ps, hold 10.6 ps
+   eco_hold: after TC setup 167.1 ps, hold 18.8 ps
+
+The router's two iterations left 463, then 432 spacing markers, none on the 14 nets it routed, as in ``final-6``.
+``make final``, ``make views`` and the whole sign-off have not run on this result, so it is not signed off, and
+``final-6`` stays the signed-off layout.

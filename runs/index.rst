@@ -180,10 +180,10 @@ Functional slack is with ``scan_en`` at 0. Area is standard-cell area without SR
      - rebuild from an empty build folder through the eco, 14 threads (placement on 8); hold round to 10 ps
      - +18.0 ps (eco's own timing, extracted)
      - 0
-     - +3.3 ps at FF, +15.1 ps at SS, +15.8 ps at TT (eco's own timing)
+     - +3.3 ps at FF after the eco; +10.6 ps at FF, +15.1 ps at SS, +18.8 ps at TT after the hold round (its own timing, not signed off)
      - 0
-     - 0 router violations
-     - 106,000
+     - 0 router violations in the eco; 432 spacing markers on clock nets in the round, as in ``final-6``
+     - 106,000 after the eco
      -
 
 Records: `synth-settings <synth-settings.rst>`_, `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_.

@@ -132,8 +132,9 @@ Open:
   sign-off command's notes on closing report hold inside an ASAP7 block 4 to 6 ps worse when a top times it flat,
   so these may miss at the top (doc/integration.rst). A hold round that buffers each endpoint under 10 ps by
   `insert_buffer`, since `repair_timing -hold` re-estimated the worst FF endpoint at 10.8 ps and repaired nothing, is
-  on branch `hold-margin` (commit `fd5af03`). Its endpoint choice and buffer insertion ran on a placed database in a
-  probe (three endpoints gained 9 to 11 ps by the placement estimate), but it has not run on the layout.
+  on branch `hold-margin` (commit `fd5af03`). On the rebuilt eco result (run `final-7`) it buffered the six endpoints
+  and read hold at FF +10.6 ps, at SS +15.1 ps and at TT +18.8 ps, setup +18.1 ps, on its own extraction; `make final`,
+  the views and the whole sign-off have not run on that result, so it is not signed off and the branch is not merged.
 - The Liberty models carry no derate.
 - flow/eco_hold.tcl repeats parts of flow/eco.tcl (repair, legalization, DRT-1231 retry) rather than share them,
   since a change to flow/eco.tcl reruns the eco stage.
