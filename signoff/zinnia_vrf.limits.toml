@@ -74,3 +74,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_correlations_per_cycle"
 min = 64.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 46089.0
