@@ -1,10 +1,13 @@
 # second eco round on the routed database, by flow/eco_hold.tcl, with the corners, retries and neighbourhood of
 # flow/eco.mk
-# hold is repaired to this margin at every corner of ECO_CORNERS, and the round does nothing while hold meets it.
-# It is 0, so that the round acts only on a miss: on final-4 its route did not converge.
-export ECO_HOLD_ROUND_MARGIN = 0
-# passes of its detailed route, after which a violation left on a net that it routed fails the round. Further
-# passes on final-4 and final-5 left the router's count of violations elsewhere unchanged.
+# hold endpoints under this margin at any corner of ECO_CORNERS get a delay cell, and the round does nothing
+# while hold meets it. A top that times the block flat reads hold inside it 4 to 6 ps worse than the block alone.
+export ECO_HOLD_ROUND_MARGIN = 10
+export ECO_HOLD_DELAY_CELL = BUFx2_ASAP7_75t_L
+# an endpoint with less setup slack than this is left alone and shows in the round's log
+export ECO_HOLD_SETUP_RESERVE = 50
+# the router's last pass of the round, counted from 0, after which a violation left on a net that it routed
+# fails the round. Further passes on final-4 and final-5 left the count of violations elsewhere unchanged.
 export ECO_HOLD_ROUTE_PASSES = 1
 # the specification's clock-pin slew at TT, which the round holds with this margin on its own extraction
 export ECO_CLOCK_PIN_SLEW = 60

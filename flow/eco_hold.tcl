@@ -134,9 +134,38 @@ global_route -start_incremental
 if {$slew} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 }
-if {[worst_slack -min] < $::env(ECO_HOLD_ROUND_MARGIN)} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_ROUND_MARGIN) -verbose
+
+# hold endpoints under the margin get a delay cell ahead of their pin. repair_timing -hold on the eco result of
+# run final-5 estimated the worst endpoint at 10.8 ps against 3.3 ps on the extraction, and inserted nothing.
+set endpoints [dict create]
+foreach corner $::env(ECO_CORNERS) {
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $::env(ECO_HOLD_ROUND_MARGIN) \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if {[get_property $pin is_port]} {
+      error "eco_hold: output port [get_full_name $pin] under the hold margin at $corner"
+    }
+    set name [get_full_name $pin]
+    set slack [get_property $path_end slack]
+    if {![dict exists $endpoints $name] || $slack < [dict get $endpoints $name]} {
+      dict set endpoints $name $slack
+    }
+  }
 }
+set buffered 0
+foreach {name slack} $endpoints {
+  set setup [get_property [get_pins $name] slack_max]
+  if {$setup < $::env(ECO_HOLD_SETUP_RESERVE)} {
+    puts [format "eco_hold: %s at hold %.1f ps left alone, setup %.1f ps" $name $slack $setup]
+    continue
+  }
+  puts [format "eco_hold: %s at hold %.1f ps, setup %.1f ps" $name $slack $setup]
+  set pin [get_pins $name]
+  insert_buffer -buffer_cell $::env(ECO_HOLD_DELAY_CELL) -net [get_full_name [get_nets -of_objects $pin]] \
+    -load_pins [list $pin] -buffer_name eco_hold_delay_$buffered -net_name eco_hold_delay_net_$buffered
+  incr buffered
+}
+puts "eco_hold: $buffered hold endpoints under $::env(ECO_HOLD_ROUND_MARGIN) ps buffered"
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]
