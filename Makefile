@@ -250,7 +250,10 @@ floorplan-check-cases: place
 		> $(CASES)/floorplan_unmatched_port.log 2>&1
 	grep -q "^FAIL flow constraints" $(CASES)/floorplan_unmatched_port.log
 	grep -q "get_ports op_dat matches nothing" $(CASES)/floorplan_unmatched_port.log
-	@echo "floorplan check cases: 3 of 3 failed as intended"
+	-$(ORFS) run RUN_SCRIPT=$(PROJECT)/tests/cases/floorplan_outline_moved.tcl RUN_LOG_NAME_STEM=floorplan_outline_moved \
+		CASES_DIR=$(CASES) > $(CASES)/floorplan_outline_moved.log 2>&1
+	grep -q "FLW-0902.* differs from the frozen core of 249.696 x 177.120 um" $(CASES)/floorplan_outline_moved.log
+	@echo "floorplan check cases: 4 of 4 failed as intended"
 
 ci-place: place
 	$(ORFS) run RUN_SCRIPT=$(PROJECT)/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place_flow \

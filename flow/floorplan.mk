@@ -2,6 +2,8 @@
 export CORE_UTILIZATION = 56
 export CORE_ASPECT_RATIO = 0.714
 export CORE_MARGIN = 2.16
+# core frozen with the RTL, in um, which the derivation from CORE_UTILIZATION must give
+export FROZEN_CORE_SIZE = 249.696 177.120
 export TILE_CHANNEL_WIDTH = 25
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_size.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
