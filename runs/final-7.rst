@@ -78,3 +78,13 @@ of the six endpoints under 10 ps. Its own timing after the route is on a new ext
 The router's two iterations left 463, then 432 spacing markers, none on the 14 nets it routed, as in ``final-6``.
 ``make final``, ``make views`` and the whole sign-off have not run on this result, so it is not signed off, and
 ``final-6`` stays the signed-off layout.
+
+Layout
+------
+
+.. image:: final-7.png
+   :alt: Floorplan of the hold round's layout
+
+The picture shows the floorplan of the hold round's layout, drawn by scripts/layout_picture.py from that round's
+database, with the eight SRAMs, their orientation and pin edge (red), the four tile channels, the west and east
+columns, the middle band and every placed cell other than fill, decap and tap cells.
