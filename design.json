@@ -69,7 +69,8 @@
       "+test=round",
       "+test=ready",
       "+test=reset_core",
-      "+test=reset_cfg"
+      "+test=reset_cfg",
+      "+test=reset_core_command"
     ]
   },
   "spec": "doc/specification.rst",

@@ -41,7 +41,7 @@ Sign-off results on the final layout are those of run ``final-6`` (runs/final-6.
      - A command toggle fires again after a reset of one domain alone.
      - serious
      - While either reset is asserted, the core copy of each toggle follows the configuration side without acting. A command in flight at a reset is dropped: the core acts one edge after it sees the toggle change, and the early copies of both resets mask the command at both edges.
-     - Bench runs ``reset_cfg`` and ``reset_core``, with both toggles at 1 before the resets. In ``reset_cfg`` an illegal op is flagged first, so a replayed CLEAR_ERR or RESTART fails the STATUS check "after configuration resets". In ``reset_core`` a replayed RESTART moves the sample writer and fails the symbol word compare. A replayed CLEAR_ERR after a core reset cannot be seen at the ports, because the core reset clears the error flag as well. For the dropped command, ``reset_cfg`` flags an illegal op, writes CLEAR_ERR and asserts ``cfg_rst_n`` so that it is first sampled one ``cfg_clk`` cycle (two ``core_clk`` cycles) after the write is taken. ILLEGAL_OP must still be set, else the run fails with "CLEAR_ERR written one cfg_clk cycle before a configuration reset was not dropped". The RTL of commit ``43ab482`` and earlier acted on the command at the reset edge and fails this check. No run tests a command dropped at a core reset, because the core reset has the same effect.
+     - Bench runs ``reset_cfg`` and ``reset_core``, with both toggles at 1 before the resets. In ``reset_cfg`` an illegal op is flagged first, so a replayed CLEAR_ERR or RESTART fails the STATUS check "after configuration resets". In ``reset_core`` a replayed RESTART moves the sample writer and fails the symbol word compare. A replayed CLEAR_ERR after a core reset cannot be seen at the ports, because the core reset clears the error flag as well. For the dropped command, ``reset_cfg`` flags an illegal op, writes CLEAR_ERR and asserts ``cfg_rst_n`` so that it is first sampled one ``cfg_clk`` cycle (two ``core_clk`` cycles) after the write is taken. ILLEGAL_OP must still be set, else the run fails with "CLEAR_ERR written one cfg_clk cycle before a configuration reset was not dropped". The RTL of commit ``43ab482`` and earlier acted on the command at the reset edge and fails this check. For the core reset, bench run ``reset_core_command`` writes RESTART while beats stream into half 0, and ``core_rst_n`` is first sampled two ``core_clk`` cycles after the write is taken. The beat taken at the edge of the write is due in its bank at the reset edge, and a RESTART that acted before that edge would discard it. A gather reads the beat back after the reset, and the run fails with "RESTART written two core_clk cycles before a core reset was not dropped" unless it was kept. It fails so on a copy of the RTL patched with tests/cases/reset_core_command_restart_taken.patch, in which RESTART acts one edge after the write and neither reset masks it. A RESTART that acts at the reset edge itself, as in the RTL of commit ``43ab482``, passes this run, because it then discards only the beat taken one cycle before the reset, which the reset drops as well. CLEAR_ERR is not tested at a core reset, because the reset also clears ILLEGAL_OP.
    * - DR6
      - Ports accept a transfer at the edge where the reset clears the logic behind them.
      - moderate

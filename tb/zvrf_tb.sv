@@ -2060,6 +2060,83 @@ module zvrf_tb;
     report_stalls();
   endtask
 
+  // symbol words as taken at the port
+  bit keep_words = 1'b0;
+  logic [255:0] kept_words [$];
+
+  always @(posedge core_clk)
+    if (keep_words && sym_tvalid === 1'b1 && sym_tready)
+      kept_words.push_back(sym_tdata);
+
+  // a RESTART taken before the reset would discard the beat that is taken with the write and written at the
+  // reset edge, while everything else it does is also done by the reset, so that beat shows the outcome
+  task automatic test_reset_core_command();
+    logic [255:0] beat;
+    int bank;
+    int row;
+    int element;
+    int first;
+    int write_edge;
+    string dropped;
+
+    dropped = "RESTART written two core_clk cycles before a core reset was not dropped";
+    preload_both(DATA_RANDOM);
+    command(1'b1, 1'b0);
+    plan_from_model();
+    stream_beats(64, DATA_TAGGED);
+    first = beats_accepted;
+    while (beats_accepted < first + 16)
+      @(negedge core_clk);
+
+    // RESTART write and a beat taken at edge W, core reset first sampled at W+2
+    fork
+      axi_write(ADDR_CMD, 32'h1, 4'hF, 0, 0);
+    join_none
+    do
+      @(negedge core_clk);
+    while (!(cfg_clk == 1'b0 && axil_awvalid && axil_awready && axil_wvalid && axil_wready));
+    if (!(smp_tvalid && smp_tready))
+      fail("bench: no beat is taken at the edge of the RESTART write");
+    beat_address(mode, writer_half, writer_beat, bank, row);
+    beat = smp_tdata;
+    @(negedge core_clk);
+    write_edge = core_edge_count;
+    if (axil_bvalid !== 1'b1)
+      fail($sformatf("bench: the RESTART write was not taken at edge %0d", write_edge));
+    @(negedge core_clk);
+    core_rst_n <= 1'b0;
+    smp_queue.delete();
+    repeat (4)
+      @(negedge core_clk);
+    core_rst_n <= 1'b1;
+    core_cycles(4);
+    if (core_zero_from != write_edge + 2)
+      fail($sformatf("bench: RESTART written at edge %0d, core reset first sampled at %0d", write_edge,
+                     core_zero_from));
+
+    // a RESTART that acted after the reset would move the writer back to beat 0
+    plan_from_model();
+    stream_beats(8, DATA_TAGGED);
+    wait_beats_written();
+    check_status("beats after a core reset with a RESTART in flight");
+
+    // the beat is read back by a gather, which the bench model also compares in full
+    element = $urandom_range(7);
+    push_op(op_map_load(1, 1'b0, 8 * row + element, 0, 0, 0));
+    push_op(op_gather(1, 0, 0, 1'b0, 5, 0, 1'b0, 0));
+    keep_words = 1'b1;
+    drain();
+    keep_words = 1'b0;
+    if (kept_words.size() != 1)
+      fail($sformatf("bench: %0d symbol words for one gather", kept_words.size()));
+    else if (kept_words[0][32*bank +: 32] !== beat[32*element +: 32])
+      fail($sformatf("%s: bank %0d row %0d element %0d is %h, the beat taken with the write has %h", dropped,
+                     bank, row, element, kept_words[0][32*bank +: 32], beat[32*element +: 32]));
+    $display("RESTART written at edge %0d, core reset from edge %0d, beat read back from bank %0d row %0d",
+             write_edge, core_zero_from, bank, row);
+    report_stalls();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
@@ -2084,6 +2161,7 @@ module zvrf_tb;
       "ready": test_ready();
       "reset_core": test_reset_core();
       "reset_cfg": test_reset_cfg();
+      "reset_core_command": test_reset_core_command();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     core_cycles(8);
