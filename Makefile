@@ -316,16 +316,20 @@ checks-cases: scan-shift
 		openroad -no_init -threads 4 -exit $(PROJECT)/scripts/design_figures.tcl > $(CHECK_CASES)/design_figures_slvt_swap.log 2>&1
 	grep -q "^CHECK slvt_share FAIL" $(CHECK_CASES)/design_figures_slvt_swap.log
 	grep -q "^CHECK start_utilization PASS" $(CHECK_CASES)/design_figures_slvt_swap.log
-	@echo "own check cases: 3 of 3 failed as intended"
+	! PLANNED_CELLS=50000 CELL_TOLERANCE_PCT=10 FIGURES_DB=$(CHECK_DB) FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb \
+		openroad -no_init -threads 4 -exit $(PROJECT)/scripts/design_figures.tcl > $(CHECK_CASES)/design_figures_planned_cells.log 2>&1
+	grep -q "^CHECK placed_cells FAIL [0-9]* placed cells against the planned 50000 " $(CHECK_CASES)/design_figures_planned_cells.log
+	grep -q "^CHECK slvt_share PASS" $(CHECK_CASES)/design_figures_planned_cells.log
+	@echo "own check cases: 4 of 4 failed as intended"
 
-# the whole sign-off of the final layout, then the own checks on it, where the placed cells are held to
-# the requirements' figure of about 50,000 within 10%. Every step runs, and the target fails if any failed.
+# the whole sign-off of the final layout, then the own checks on it, where the placed cells are held within
+# 10% of the specification's planned count. Every step runs, and the target fails if any failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 .PHONY: signoff
 signoff: final views
 	status=0; \
 	signoff run signoff/zinnia_vrf.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) checks CHECK_STAGE=6_final CELL_RATIO_LIMIT=1.1 || status=1; \
+	$(MAKE) checks CHECK_STAGE=6_final CELL_TOLERANCE_PCT=10 || status=1; \
 	$(MAKE) views-check views-check-cases || status=1; \
 	exit $$status
 

@@ -1,10 +1,13 @@
 # openroad -no_init -exit -threads 4 scripts/design_figures.tcl, with FIGURES_DB (a placed or routed database)
-# in the environment, and optionally FLOORPLAN_DB, FIGURES_SDC, FIGURES_SPEF, PLANNED_CELLS and CELL_RATIO_LIMIT
+# in the environment, and optionally FLOORPLAN_DB, FIGURES_SDC, FIGURES_SPEF, PLANNED_CELLS and CELL_TOLERANCE_PCT
 
 set slvt_limit_pct 32.0
 set utilization_target_pct 56.0
 set utilization_tolerance_pct 0.5
-set planned_cells 50000
+
+# placed cells of the final layout, from the specification, section Planned size
+set planned_cells 106000
+set requirements_cells 50000
 
 set failed 0
 proc figure {name value} {
@@ -50,7 +53,7 @@ proc utilization_pct {block} {
 }
 
 proc run {} {
-  global slvt_limit_pct utilization_target_pct utilization_tolerance_pct planned_cells
+  global slvt_limit_pct utilization_target_pct utilization_tolerance_pct planned_cells requirements_cells
 
   # inputs
   set design [environment FIGURES_DB]
@@ -118,14 +121,16 @@ proc run {} {
   set ratio [expr {double($cells) / $planned_cells}]
   figure placed_cells $cells
   figure placed_cell_ratio [format %.3f $ratio]
-  set ratio_limit [environment CELL_RATIO_LIMIT]
-  if {$ratio_limit ne ""} {
-    if {![string is double -strict $ratio_limit]} {
-      check placed_cells 0 "CELL_RATIO_LIMIT is $ratio_limit"
-    } else {
-      check placed_cells [expr {$ratio <= $ratio_limit}] \
-        [format "%d cells, %.3f times the planned %s, limit %s" $cells $ratio $planned_cells $ratio_limit]
-    }
+  set tolerance_pct [environment CELL_TOLERANCE_PCT]
+  if {$tolerance_pct eq ""} {
+    puts "NOTE placed cells not held to the plan, since CELL_TOLERANCE_PCT is not set"
+  } elseif {![string is double -strict $tolerance_pct] || $tolerance_pct < 0} {
+    check placed_cells 0 "CELL_TOLERANCE_PCT is $tolerance_pct"
+  } else {
+    set deviation_pct [expr {100.0 * ($ratio - 1.0)}]
+    check placed_cells [expr {abs($deviation_pct) <= $tolerance_pct}] \
+      [format "%d placed cells against the planned %s (%+.1f%%, limit %s%%) and the requirements' estimate of about %d" \
+        $cells $planned_cells $deviation_pct $tolerance_pct $requirements_cells]
   }
 
   # A tree is taken as built when most flop clock pins are driven by a buffer or an inverter.
