@@ -3,7 +3,7 @@ Zinnia-VRF interface
 
 Zinnia-VRF (level ``zinnia_vrf``) is a vector register file of eight banks with four despreading engines.
 This document gives what is seen at its ports and registers.
-The pipeline and the units behind these rules are described in the specification.
+The pipeline and the units behind these rules are described in Zinnia-VRF specification.
 
 Conventions
 -----------
@@ -42,7 +42,8 @@ Ports
      - in
      - 1
      -
-     - Configuration clock, 500 MHz, synchronous to ``core_clk`` with rising edges aligned
+     - Configuration clock, 500 MHz, synchronous to ``core_clk`` (edge alignment in Zinnia-VRF integration notes,
+       section Clocks)
    * - ``cfg_rst_n``
      - in
      - 1
@@ -137,7 +138,7 @@ Ports
      - in
      - 16
      - both
-     - Scan chain inputs
+     - Scan chain inputs (chains in Zinnia-VRF integration notes, section Scan)
    * - ``scan_out``
      - out
      - 16
@@ -405,11 +406,10 @@ A beat accepted at edge ``t`` with the writer idle is written at ``t+2``.
 A waiting beat is written at the first edge at which its bank is not used by a held op or by a write-back.
 Beats are written in order. The writer holds at most two beats, and ``smp_tready`` is a flop output.
 
-The DSP core must not read a half while the writer fills it: the ops are not ordered against the writer then,
+The DSP core must not read a half while the writer fills it. The ops are not ordered against the writer then,
 and a read may see the old or the new sample.
-With fresh samples at one beat per cycle, the engines sustain 64 chip correlations per cycle only if each sample is despread
-by at least five codes: four codes take 256 op cycles per half, the same as the 256 beats that fill it,
-which leaves no cycle for the hand-over between halves.
+With fresh samples at one beat per cycle, full rate needs at least five codes for each sample, as derived in
+Zinnia-VRF specification, section Sample halves.
 
 Symbol FIFO
 -----------

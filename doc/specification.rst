@@ -8,8 +8,8 @@ for multi-sector HSUPA (sections 4.1 and 4.2).
 It is built as one flat ASAP7 hard macro, ``zinnia_vrf``, that closes at 1.0 GHz at the SS corner (0.63 V, 100 C).
 Eight copies sit on the baseband die, one beside each DSP core.
 
-The ports, the op encodings, the register map and the cycle-level rules seen at the ports are given in the
-interface document (Zinnia-VRF interface). This document gives the design behind them and derives its sizes and margins.
+The ports, the op encodings, the register map and the cycle-level rules seen at the ports are given in
+Zinnia-VRF interface, and the views, pins and budgets for the top in Zinnia-VRF integration notes.
 
 Data flow
 ---------
@@ -153,7 +153,8 @@ In the cycle two edges before a read, the stall control compares the banks of th
 will write at that edge. A match sets the registered stall flags, and in the next cycle every pipeline register,
 accumulator, map write and clock-gate enable holds while the writer uses the bank.
 The flag also masks the chip enable of the held op in every bank, so that a held op never reads twice.
-In the stall cycle the held op is compared again, and every writer yields to it, so an op is held at most once for a bank conflict.
+In the stall cycle the held op is compared again, and every writer yields to it, so an op is held at most once for a
+bank conflict (Zinnia-VRF interface, section Stalls, gives the priority at a bank).
 The writers and the output side of the symbol FIFO do not hold during a stall, because they are queues that must drain.
 
 The flags are computed from bank masks and counts, a few bits in all.
@@ -169,8 +170,8 @@ in the hold register until R3 takes it. A stall of any length neither loses nor 
 Symbol FIFO
 -----------
 
-The FIFO is checked at its push side. The stall flag is set when the occupancy, with no pop assumed, plus the words in
-the result register, plus the words of the op in the accumulator stage, exceeds the depth.
+The FIFO is checked at its push side, against the words already on their way to it, by the rule of Zinnia-VRF
+interface, section Stalls.
 The FIFO keeps draining during the stall, so the check cannot deadlock.
 The depth of 8 words lets two back-to-back dumps of four words each enter with no stall while the stream is ready.
 Gathered words enter at the same stage as dumps, so words leave in op order.
@@ -210,7 +211,8 @@ Clocks and resets
      - 10 ns
      - AXI4-Lite and the configuration registers
 
-``cfg_clk`` comes from the chip clock controller and is synchronous to ``core_clk`` with rising edges aligned.
+``cfg_clk`` comes from the chip clock controller and is synchronous to ``core_clk``, with rising edges aligned at the
+pins as Zinnia-VRF integration notes, section Clocks, require.
 Paths between the clocks are timed as single-cycle paths of 1.0 ns, with no synchronizer.
 Every signal that crosses is a level held for at least one ``cfg_clk`` period: configuration values, status values,
 each domain's reset state and command toggles. No pulse crosses.
@@ -218,17 +220,19 @@ A command is a toggle that the core side compares with its own copy. While eithe
 follows the toggle without acting on it, so a reset of either domain never replays a command.
 The clock trees of the two clocks are balanced against each other at the registers that cross.
 
-``core_rst_n`` and ``cfg_rst_n`` are synchronous and active low. Each is registered at its port and distributed through
-replicated reset registers. Every ready and valid output is gated with the earliest registered copy of its reset,
+``core_rst_n`` and ``cfg_rst_n`` (Zinnia-VRF interface, section Resets) are each registered at their port and distributed
+through replicated reset registers. Every ready and valid output is gated with the earliest registered copy of its reset,
 so that no transfer is accepted at the edge where the logic behind it is cleared.
-A reset of one domain alone leaves the other running, with the outcomes given in the interface document.
+A reset of one domain alone leaves the other running, with the outcomes given in Zinnia-VRF interface, section Resets.
 
 Modes and scan
 --------------
 
-The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` is 1.
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at the shift periods of the
+table above.
 Scan flops replace every flop after the floorplan, since the ASAP7 scan flop has an inverted output only and no
-asynchronous reset. There are 16 chains, each in one clock domain, stitched by placement.
+asynchronous reset. There are 16 chains, each in one clock domain, stitched by placement. Their ports and lengths are
+given in Zinnia-VRF integration notes, section Scan.
 The clock gates take ``scan_en`` on their test enable, and the SRAM wrapper holds chip enable low while ``scan_en`` is 1,
 so that shifting never writes a bank.
 
@@ -238,57 +242,65 @@ Floorplan
 The outline is a rectangle of about 1.4 to 1.
 Its area comes from the first synthesis at 56% utilization, counting standard cells, taps and SRAMs over the core,
 with every flop counted as the scan flop that replaces it.
-The flow derives the outline from the synthesized netlist (flow/floorplan_size.tcl) and prints the derivation.
+The core is 249.696 x 177.120 um (1.41:1), with the height on a multiple of two rows and the width on the M4 track grid,
+and the die adds a margin of 2.16 um on each side (254.016 x 181.440 um, 46,089 um2).
+
+The outline is frozen with the RTL. flow/floorplan.mk holds the core as ``FROZEN_CORE_SIZE``, and the floorplan
+derives the core again from the synthesized netlist at 56% (flow/floorplan_size.tcl), prints the derivation, and
+stops with FLW-0902 if the derivation gives another core.
 
 .. list-table:: Outline at eight lanes
    :header-rows: 1
 
    * - Item
-     - Area um2
+     - First synthesis, RTL of ``e1f1e3a``, area um2
+     - Frozen RTL, run ``final-7``, area um2
    * - Standard cells of the synthesized netlist (LEF sizes)
      - 11,174
-   * - Scan flops in place of 13,522 flops
-     - 986
+     - 11,190
+   * - Scan flops in place of the flops
+     - 986 (13,522 flops)
+     - 986 (13,523 flops)
    * - Taps (estimate)
+     - 145
      - 145
    * - SRAMs (8 x 33.25 x 46.8 um)
      - 12,449
+     - 12,449
    * - Total
      - 24,754
+     - 24,770
    * - Core at 56%
      - 44,203
+     - 44,231
 
-The core is 249.696 x 177.120 um (1.41:1), with the height on a multiple of two rows and the width on the M4 track grid,
-and the die adds a margin of 2.16 um on each side (254.016 x 181.440 um).
-Measured at the floorplan, with scan flops and taps in, the utilization is 56.00%.
+Both give the frozen core once the height and width are rounded.
+Measured at the floorplan, with scan flops and taps in, the utilization is 56.00% on the first synthesis
+(run ``place-2``).
 
 The SRAMs stand in two rows of four, flush with the north and south core edges.
 Tiles 0 and 1 (banks 0 to 3) are in the north row, tiles 2 and 3 (banks 4 to 7) in the south row.
 SRAM pins are all on one 46.8 um edge, so the even bank of each pair is mirrored (MY) and the odd bank is not (R0),
-and both pin edges face a vertical channel of about 25 um between them. The engine of the pair sits in that channel
-and in the part of the middle band next to it. Banks 1 and 2, and banks 5 and 6, stand back to back.
+and both pin edges face a vertical channel of 25 um between them (``TILE_CHANNEL_WIDTH``). The engine of the pair sits
+in that channel and in the part of the middle band next to it. Banks 1 and 2, and banks 5 and 6, stand back to back.
+
+Each SRAM row is placed in the middle of the core (flow/floorplan_plan.tcl), so the west and east columns beside the
+SRAM rows each take half of the width that the four SRAMs and the two tile channels leave,
+(249.696 - 4 x 33.25 - 2 x 25) / 2 = 33.348 um from the core edge to the first SRAM.
+In the floorplan of run ``final-7`` the SRAMs of both rows span x = 35.508 to 218.508 um and the core x = 2.160 to
+251.856 um.
 
 The middle band, 177.12 - 2 x 46.8 = 83.5 um high, carries the op and code-word trunk and the sample bus from west to east,
 the result bus toward the east, and the gather unit at its centre. The west column holds the op port, issue,
 map registers, stall control and sample writer, with the configuration block in its south-west corner.
-The symbol FIFO fills the east column. The west and east columns beside the SRAM rows are 26.9 um wide.
+The symbol FIFO fills the east column.
 
 Each SRAM has 521 signal pins (256 read data, 256 write data, 6 address, write enable, chip enable and clock),
 so the mouth of a tile channel carries about 1,040 wires. The channel of 25 um has 694 M3, 520 M5 and 390 M7 tracks,
 of which M3 is largely taken by the cells' own wiring, so the wiring that leaves the channel is planned over the
 SRAMs on M5 to M7 from the start. This is one of the three budgets watched from the first placement.
 
-.. list-table:: Pins
-   :header-rows: 1
-
-   * - Edge
-     - Ports
-   * - West
-     - ``op_*``, ``smp_*``
-   * - East
-     - ``sym_*``
-   * - South
-     - ``axil_*``, ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``, ``scan_*``
+The pin sides and layers and the allowed orientations are given in Zinnia-VRF integration notes, section Placement.
 
 Power grid and layers
 ---------------------
@@ -296,38 +308,18 @@ Power grid and layers
 Signals use M1 to M7. The grid has the platform's M1 and M2 rails, sparse M5 and M6 straps, and the main mesh on M8 and M9,
 with the block's supply pins on M9. Each SRAM gets M5 straps over its M4 supply pins.
 The static IR drop limit is 3% of the supply on each of VDD and VSS (19 mV at 0.63 V), with 3.5 mW for each SRAM.
-The SRAM Liberty is typical only, so its timing is derated by 10%, and every figure that rests on it is an estimate.
 
 Timing budgets
 --------------
 
-.. list-table:: Port budgets, each way, from the mean clock arrival at the port registers
-   :header-rows: 1
-
-   * - Interface
-     - Clock
-     - Budget
-   * - Op
-     - ``core_clk``
-     - 400 ps
-   * - Samples
-     - ``core_clk``
-     - 500 ps
-   * - Symbols
-     - ``core_clk``
-     - 450 ps
-   * - AXI4-Lite
-     - ``cfg_clk``
-     - 900 ps
-   * - Resets and scan
-     - own clock
-     - 40% of the period
-
+The port budgets count from the mean clock arrival at the port registers and are given in Zinnia-VRF integration
+notes, section Port timing.
 Every port is registered at its edge, so the block's own part of a port path is a few buffers.
 The exceptions are the ready inputs of the output channels (``sym_tready``, ``axil_bready``, ``axil_rready``),
-which drive the load enable of their output register directly: ``sym_tready`` has 1000 - 450 - 30 = 520 ps inside the block.
-Ports are driven by ``BUFx2_ASAP7_75t_R`` and loaded with 10 fF. Setup uncertainty is 30 ps and hold uncertainty 10 ps,
-with 5% on-chip variation on cells and nets.
+which drive the load enable of their output register directly, so ``sym_tready`` has 1000 - 450 - 30 = 520 ps inside
+the block.
+Setup uncertainty is 30 ps and hold uncertainty 10 ps, with 5% on-chip variation on cells and nets.
+The SRAM Liberty is typical only, so its timing is derated by 10%, and every figure that rests on it is an estimate.
 
 The SRAM inputs need 50 ps of hold at every corner. The SRAM clock pins are clocked ahead of the R2 registers by at
 least 60 ps at FF, which is about 110 ps at SS, and the short paths from R2 to the SRAM pins can afford that lead at SS.
@@ -340,10 +332,11 @@ Planned size
 ------------
 
 The planned size is about 91,000 synthesized cells and 106,000 placed cells in the final layout.
-The block requirements estimate about 50,000 placed cells. That estimate is replaced by the measured size,
-because the eight lanes that 64 chip correlations per cycle need synthesize to 90,664 cells (run ``final-7``),
-and the clock tree and the hold repair of the layout add about 15,000 more.
+It replaces the block requirements' estimate of about 50,000 placed cells, because the eight lanes that 64 chip
+correlations per cycle need give that synthesized size, and the clock tree and the hold repair of the layout add about
+15,000 cells (tables below).
 No other value of ``LANES`` was synthesized.
+The placed cells of the final layout must be within 10% of the planned count.
 
 The flat synthesis of the flow renames the combinational cells, so the cells by unit come from a second synthesis
 of the same RTL with the same libraries and settings that keeps every module.
@@ -454,9 +447,8 @@ The hierarchical total is 32% above the flat one, because logic is neither share
 kept module, and the small modules that are instantiated many times (rounding, pair sums, adders) pay this most.
 The table therefore gives the relative size of the units, and the flat figure is the one that the layout starts from.
 
-The flow then adds the cells below. The counts are those of the stage databases of run ``final-7``, which rebuilt
-synthesis to the eco from an empty build folder, and are counted as the own size check counts placed cells
-(standard cells and tie cells, without taps, fillers and SRAMs).
+The flow then adds the cells below. The counts are those of the stage databases of run ``final-7``, counted as the
+own size check counts placed cells (standard cells and tie cells, without taps, fillers and SRAMs).
 
 .. list-table:: Cells added by the flow
    :header-rows: 1
@@ -490,7 +482,7 @@ synthesis to the eco from an empty build folder, and are counted as the own size
      - 106,000
 
 The hold round of run ``final-7`` is not signed off. The signed-off layout of run ``final-6`` has 106,001 placed
-cells, one more than the eco result. The placed cells of the final layout must be within 10% of the planned count.
+cells, one more than the eco result.
 
 Threshold voltages
 ------------------
@@ -502,7 +494,7 @@ Verification
 ------------
 
 A Python reference model (model/zvrf_model.py) gives the result of every op.
-The self-checking testbench (tb/) is written from this specification and the interface document, not from the RTL.
+The self-checking testbench (tb/) is written from this specification and Zinnia-VRF interface, not from the RTL.
 Its runs are short, so that mutants and gate-level runs fit in CI.
 
 .. list-table:: Bench runs
@@ -528,3 +520,5 @@ Its runs are short, so that mutants and gate-level runs fit in CI.
      - Random ready on every output channel, and the register map
    * - ``reset_core``, ``reset_cfg``
      - Each reset alone in mid-traffic, with traffic at the reset edge and an access in the first cycle after it
+   * - ``reset_core_command``
+     - ``RESTART`` written two ``core_clk`` cycles before a core reset, which must be dropped
