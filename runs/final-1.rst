@@ -122,6 +122,8 @@ The SRAM clock lead on the routed wiring, at least 60 ps at FF for every bank:
    SRAM clock lead g_tile\[3\].u_tile.u_bank_even.u_sram.u_macro  WC  132.6 ps  BC   74.5 ps
    SRAM clock lead g_tile\[3\].u_tile.u_bank_odd.u_sram.u_macro  WC  131.2 ps  BC   73.2 ps
 
+No SRAM pin is among the ten worst hold paths of any corner on this layout.
+
 cfg_clk, balanced to core_clk on placement parasitics, trails it by 41.5 ps at SS and 5.2 ps at FF on the routed
 wiring. The shift-mode and TT runs of the stage report were not run.
 

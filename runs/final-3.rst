@@ -99,6 +99,8 @@ figures, and ``record`` passed 15 of 15 figures against runs/signoff.csv.
    * - record
      - 13 figures written to runs/signoff.csv
 
+The worst hold path at SS starts at an SRAM read pin, with +5.5 ps.
+
 The own checks on the final layout: the four-state reset simulation passes on the RTL and on the final netlist, the
 scan shift passes through all 16 chains, and the design figures give SLVT 4.67% of 106,349 cells, utilization 56.03%
 at the start and 59.51% after the eco, and placed cells at 2.127 times the requirements' 50,000 (fail, listed).

@@ -131,4 +131,4 @@ With the SDC read again once the SPEF is in, and the SPEF read once more for the
    port registers core_clk WC   957 registers, farthest  -46.5 ps from the mean (u_sample_in.beat_data[156]$_DFF_P_)
 
 The report was stopped after this line, ahead of its SRAM clock lead part, to leave memory to the eco running beside
-it. Sign-off read -10.9 ps at FF at the same 2 endpoints.
+it. Sign-off read -10.9 ps at FF at the same 2 endpoints. The worst hold path at SS starts at an SRAM read pin, with +13.4 ps.
