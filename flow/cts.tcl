@@ -27,30 +27,9 @@ foreach inst [$block getInsts] {
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST)
 
-# tree buffers beyond an SRAM
-# a tree buffer that falls on an SRAM is moved to the nearest SRAM edge, and for an SRAM flush with the
-# core edge that can be the core edge, out of reach of every row (DPL-0036). Such a buffer goes to the
-# SRAM's inner edge, which faces the middle band.
-set core [$block getCoreArea]
-set halo [expr {round($::env(MACRO_ROWS_HALO_Y) * [$block getDbUnitsPerMicron])}]
-foreach sram [$block getInsts] {
-  if {![[$sram getMaster] isBlock]} continue
-  set box [$sram getBBox]
-  set north [expr {[$box yMin] > [$core yCenter]}]
-  foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] x y
-    if {$x + [[$inst getMaster] getWidth] <= [$box xMin] || $x >= [$box xMax]} continue
-    set height [[$inst getMaster] getHeight]
-    if {$north && $y + $height > [$box yMin]} {
-      puts "cts: [$inst getName] moved from y [expr {$y / 1000.0}] below [$sram getName]"
-      $inst setLocation $x [expr {[$box yMin] - $halo - $height}]
-    } elseif {!$north && $y < [$box yMax]} {
-      puts "cts: [$inst getName] moved from y [expr {$y / 1000.0}] above [$sram getName]"
-      $inst setLocation $x [expr {[$box yMax] + $halo}]
-    }
-  }
-}
+# tree buffers on an SRAM
+source $::env(FLOW_DIR)/clear_srams.tcl
+clear_srams cts $::env(MACRO_ROWS_HALO_Y)
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
@@ -154,10 +133,15 @@ for {set round 0} {$round < 4} {incr round} {
 # a move skips whole tree levels and can leave a lead far above the target, and every picosecond over it
 # needs hold delay on the 256 read data bits of the bank. A balance buffer goes ahead of the SRAM buffer
 # while the lead stays above the target by more than SRAM_CLOCK_LEAD_TRIM_PS.
+# Every lead of a round is read before the first insertion, since a read after an insertion times the whole
+# design again (3 to 9 minutes a bank in run final-7).
 for {set round 0} {$round < 6} {incr round} {
   set trimmed 0
+  set leads {}
   foreach {sram buffer} $sram_buffers {
-    set lead [sram_clock_lead $sram BC $launch_registers($sram)]
+    lappend leads [sram_clock_lead $sram BC $launch_registers($sram)]
+  }
+  foreach {sram buffer} $sram_buffers lead $leads {
     if {$lead <= $::env(SRAM_CLOCK_LEAD_PS) + $::env(SRAM_CLOCK_LEAD_TRIM_PS)} continue
     set input [$buffer findITerm A]
     set name [$buffer getName]_trim_$round
