@@ -146,10 +146,126 @@ FF should repair them there; the block's own hold round to 10 ps has not been ru
 Derates
 -------
 
-The timing models carry no on-chip variation. The block itself is signed off with 5% derates, early and late, on
-cells and nets, and 10% on the SRAM cells, whose Liberty is typical only. The top applies its own derate to the
-model, for example ``set_timing_derate -late -cell_delay 1.05 [get_lib_cells zinnia_vrf_ss/zinnia_vrf]``. Every
-figure through an SRAM is an estimate.
+The timing models carry no on-chip variation. ``write_timing_model`` sets the derates of the ``func`` constraints
+aside, so each arc is the block's nominal delay at its corner, from the late analysis and with ideal edges at the
+ports. The block itself is signed off with 5% derates, early and late, on cells and nets, and 10% on the SRAM cells,
+whose Liberty is typical only. A top that reads a model applies the variation itself, as given here.
+
+A derate factor on the model's delay arcs covers the clock-to-output paths. It cannot cover the setup and hold arcs
+of the inputs, because each of them is a data path less the clock insertion to the capturing register, and a factor
+on such a difference moves a negative setup arc the wrong way. The inputs are covered instead by clock uncertainty
+on the clock pins of the instance, added to the top's own uncertainty there, since the uncertainty of a pin
+replaces that of its clock. The top writes the following for the model it reads::
+
+   set_timing_derate -late -cell_delay 1.07 [get_lib_cells zinnia_vrf_ss/zinnia_vrf]
+   set_timing_derate -early -cell_delay 0.75 [get_lib_cells zinnia_vrf_ss/zinnia_vrf]
+
+   set_timing_derate -late -cell_delay 1.07 [get_lib_cells zinnia_vrf_ff/zinnia_vrf]
+   set_timing_derate -early -cell_delay 0.77 [get_lib_cells zinnia_vrf_ff/zinnia_vrf]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin of the instance
+     - Added setup uncertainty at SS
+     - Added hold uncertainty at SS
+     - Added setup uncertainty at FF
+     - Added hold uncertainty at FF
+   * - ``core_clk``
+     - 35 ps
+     - 40 ps
+     - 21 ps
+     - 33 ps
+   * - ``cfg_clk``
+     - 42 ps
+     - 32 ps
+     - 23 ps
+     - 18 ps
+
+For example, a top with 30 ps of setup uncertainty on ``core_clk`` writes
+``set_clock_uncertainty -setup 65 [get_pins <instance>/core_clk]`` when it reads the SS model.
+
+Each value covers every port of the block. The factors are the extreme ratios of the block timed flat with its
+derates to the model, rounded outwards to 0.01, and the uncertainties are the largest shortfall of the model against
+the same flat timing over the inputs of each clock, rounded up to 1 ps. The late factor is above 5% because the
+models were written with an ideal edge at ``core_clk``, while the hand-off constraints drive the clock port through
+``BUFx2_ASAP7_75t_R``, which leaves the models up to 9.3 ps faster than the block timed flat without derates. The
+early factor is set by ``op_ready`` and ``smp_tready``. A model gives each output one arc, that of its latest path,
+and these two outputs are also driven from registers whose paths are up to 126 ps shorter at SS.
+
+No path runs between a port and an SRAM at either corner, so no arc of the models contains an SRAM delay and the
+top needs no SRAM derate. SRAM paths are timed only inside the block, and every figure through an SRAM is an
+estimate.
+
+The table gives one output and one input of run ``final-7``, the layout of the hold round to 10 ps, on the views of
+commit ``b2c3e65``. Each figure counts from the clock at the block's clock port, after the port driver of the
+hand-off constraints, so it includes the clock insertion inside the block as the models' arcs do. Setup and hold
+are the requirements at the input pin against the clock edge at ``core_clk``, without the block's clock
+uncertainty. The model agrees with the block timed flat without derates to within 3.5 ps on the late, setup and
+hold figures, and so holds none of the block's derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Corner
+     - Flat, with the block's derates
+     - Flat, without derates
+     - Model
+     - Model with the top derate
+   * - Clock to ``sym_tdata[0]``, late
+     - SS
+     - 527.2 ps
+     - 502.1 ps
+     - 498.6 ps
+     - 533.5 ps
+   * - Clock to ``sym_tdata[0]``, early
+     - SS
+     - 445.0 ps
+     - 468.5 ps
+     - 493.7 ps
+     - 370.3 ps
+   * - Setup at ``op_data[0]``
+     - SS
+     - -166.3 ps
+     - -190.3 ps
+     - -189.0 ps
+     - -154.0 ps
+   * - Hold at ``op_data[0]``
+     - SS
+     - 297.8 ps
+     - 275.4 ps
+     - 275.2 ps
+     - 315.2 ps
+   * - Clock to ``sym_tdata[0]``, late
+     - FF
+     - 325.1 ps
+     - 309.6 ps
+     - 311.3 ps
+     - 333.0 ps
+   * - Clock to ``sym_tdata[0]``, early
+     - FF
+     - 280.2 ps
+     - 294.9 ps
+     - 311.0 ps
+     - 239.5 ps
+   * - Setup at ``op_data[0]``
+     - FF
+     - -118.8 ps
+     - -132.9 ps
+     - -135.7 ps
+     - -114.7 ps
+   * - Hold at ``op_data[0]``
+     - FF
+     - 191.2 ps
+     - 177.4 ps
+     - 180.4 ps
+     - 213.4 ps
+
+``scripts/model_derate.tcl`` generated the table and the values above from the views, run as
+``sta -no_init -exit scripts/model_derate.tcl`` with ``DERATE_VIEWS`` and ``DERATE_WORK`` set. It times each corner
+in sessions of its own: flat with the hand-off constraints, flat with their derates removed, and through the model
+under a top of its own.
 
 Power
 -----

@@ -16,6 +16,7 @@ export PORT_SKEW_FANOUT = 8
 # SDC_FILE is unset after the floorplan
 export FLOW_SDC_FILE = $(CONSTRAINTS_DIR)/zinnia_vrf_flow.sdc
 export SETUP_SLACK_MARGIN = 10
-# a hold margin of 15 ps put 12,600 endpoints under repair, nearly every scan input, against 3,200
-# that miss with none
-export HOLD_SLACK_MARGIN = 3
+# hold is repaired here on placement parasitics, which is fast, ahead of the slow repair after global route.
+# At 8 ps that repair met 2,156 endpoints under its margin against 3,828 at 3 ps, and the layout after it had
+# 164 fewer cells (run tree-3). At 15 ps, 12,600 endpoints came under repair, nearly every scan input.
+export HOLD_SLACK_MARGIN = 8
