@@ -146,16 +146,18 @@ FF should repair them there; the block's own hold round to 10 ps has not been ru
 Derates
 -------
 
-The timing models carry no on-chip variation. ``write_timing_model`` sets the derates of the ``func`` constraints
-aside, so each arc is the block's nominal delay at its corner, from the late analysis and with ideal edges at the
-ports. The block itself is signed off with 5% derates, early and late, on cells and nets, and 10% on the SRAM cells,
-whose Liberty is typical only. A top that reads a model applies the variation itself, as given here.
+The timing models carry no on-chip variation. They were written without the derates of the ``func`` constraints
+and with ideal edges at the ports, so each arc is the block's nominal timing at its corner. Each output has a single
+arc, that of its latest path. The block itself is signed off with 5% derates, early and late, on cells and nets,
+and 10% on the SRAM cells, whose Liberty is typical only. A top that reads a model applies the variation itself, as
+given here.
 
 A derate factor on the model's delay arcs covers the clock-to-output paths. It cannot cover the setup and hold arcs
-of the inputs, because each of them is a data path less the clock insertion to the capturing register, and a factor
-on such a difference moves a negative setup arc the wrong way. The inputs are covered instead by clock uncertainty
-on the clock pins of the instance, added to the top's own uncertainty there, since the uncertainty of a pin
-replaces that of its clock. The top writes the following for the model it reads::
+of the inputs, because each of them is a data path less the clock insertion to the capturing register. A factor on
+such a difference does not scale its two parts, and it moves a negative setup arc the wrong way. The inputs are
+covered instead by clock uncertainty on the clock pins of the instance, added to the top's own uncertainty there,
+since in OpenSTA the uncertainty set on a pin replaces that of its clock. The top writes the following for the model
+it reads::
 
    set_timing_derate -late -cell_delay 1.07 [get_lib_cells zinnia_vrf_ss/zinnia_vrf]
    set_timing_derate -early -cell_delay 0.75 [get_lib_cells zinnia_vrf_ss/zinnia_vrf]
@@ -187,11 +189,16 @@ For example, a top with 30 ps of setup uncertainty on ``core_clk`` writes
 
 Each value covers every port of the block. The factors are the extreme ratios of the block timed flat with its
 derates to the model, rounded outwards to 0.01, and the uncertainties are the largest shortfall of the model against
-the same flat timing over the inputs of each clock, rounded up to 1 ps. The late factor is above 5% because the
-models were written with an ideal edge at ``core_clk``, while the hand-off constraints drive the clock port through
-``BUFx2_ASAP7_75t_R``, which leaves the models up to 9.3 ps faster than the block timed flat without derates. The
-early factor is set by ``op_ready`` and ``smp_tready``. A model gives each output one arc, that of its latest path,
-and these two outputs are also driven from registers whose paths are up to 126 ps shorter at SS.
+the same flat timing over the inputs of each clock, rounded up to 1 ps.
+
+The late factor is above 5% because the models run up to 9.3 ps faster than the block timed flat without derates.
+About 3 ps of this comes from the ideal edge at ``core_clk``, where the hand-off constraints drive the clock port
+through ``BUFx2_ASAP7_75t_R``. The rest is on the upper ``sym_tdata`` bits and ``sym_tvalid``, whose port nets carry
+up to 31 ps of wire delay. The models give these nets as a pin capacitance, which loses part of that delay. The
+early factor is set by ``op_ready`` and ``smp_tready``, whose earliest paths in the block timed flat without derates
+are up to 126 ps shorter at SS than their single arc. Even on an output of one register, such as ``sym_tdata[0]``,
+the flat early analysis reads 5% below the arc. The hold uncertainty on ``core_clk`` is set by ``sym_tready``, whose
+hold arc is already 17 to 19 ps short of the block timed flat without derates.
 
 No path runs between a port and an SRAM at either corner, so no arc of the models contains an SRAM delay and the
 top needs no SRAM derate. SRAM paths are timed only inside the block, and every figure through an SRAM is an
