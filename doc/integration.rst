@@ -2,7 +2,7 @@ Zinnia-VRF integration notes
 ============================
 
 ``zinnia_vrf`` is delivered as a flat hard macro. Every view below comes from ``make views`` on the final layout and
-is written to ``build/views/``. Figures in this document are those of run ``final-6``, the signed-off layout, unless
+is written to ``build/views/``. Figures in this document are those of run ``final-7``, the signed-off layout, unless
 another run is named.
 
 Views
@@ -34,7 +34,7 @@ Views
      - ``write_sdc``, as OpenSTA resolved them on the routed clock tree with the SPEF read first
 
 ``make views-check`` reads the views back in OpenROAD, OpenSTA, Yosys and KLayout. It passed all 38 of its checks on
-the views of ``final-6``.
+the views of ``final-7``.
 
 Placement
 ---------
@@ -93,8 +93,8 @@ the two pins at the top therefore adds directly to those paths.
      - 1.9 ps
 
 The SS figures come from the design figures of ``make signoff`` (report_clock_latency over every clock pin, the
-SRAMs' included, with the derates of the ``func`` constraints). The FF figures come from the stage report of the
-final layout at FF in ``func`` and cover the registers alone, midway between their early and late arrival, and the
+SRAMs' included, with the derates of the ``func`` constraints). The FF figures come from the stage report at FF in ``func``
+on the final layout of run ``final-6``, whose tree and clock wires ``final-7`` rebuilt unchanged, and cover the registers alone, midway between their early and late arrival, and the
 skew at FF is the spread of that range. The SS range includes the SRAM clock pins, which lead their registers by
 design, so it gives no register skew at SS. No figure at TT is given.
 
@@ -137,11 +137,25 @@ loaded with 10 fF. The latest clock-to-output arc is 655.0 ps in the SS model an
 Hold margin
 -----------
 
-Hold inside the block is met by 3.3 ps at FF, on a scan path from ``u_symbol_out.sym_tdata[109]`` to a lane
-accumulator of tile 3. Six endpoints at FF are under 10 ps, five of them scan inputs and one a data input. The
-sign-off command's notes on closing report hold inside an ASAP7 block read 4 to 6 ps worse by a top that times it
-flat than by the block alone, so these endpoints may miss hold at such a top. A top that times the block flat at
-FF should repair them there; the block's own hold round to 10 ps has not been run on this layout.
+Hold inside the block is met at every corner in both modes with at least 10 ps, which leaves room for a top that
+times the block flat: the sign-off command's notes on closing report hold inside an ASAP7 block 4 to 6 ps worse there
+than with the block alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst hold, ``func`` and ``shift``
+     - Path
+   * - SS
+     - +15.1 ps
+     - SRAM read data ``rd_out[182]`` of bank 1 of tile 0 to its hold register
+   * - TT
+     - +18.8 ps
+     - ``u_issue.r1_offsets[49]`` to a map register's scan input
+   * - FF
+     - +10.6 ps
+     - ``u_symbol_out.sym_tdata[114]`` to a result register's scan input in tile 3
 
 Derates
 -------
@@ -332,4 +346,4 @@ The ASAP7 scan flop has an inverted output only, so a chain with an odd number o
      - 75
      - yes
 
-The chain lengths are those of the scan shift simulation of ``make signoff`` on the final netlist of run ``final-6``.
+The chain lengths are those of the scan shift simulation of ``make signoff`` on the final netlist of run ``final-7``.

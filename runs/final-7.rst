@@ -149,6 +149,31 @@ utilization 56.03% at the start (60.11% after the rounds). Its size check still 
 layout is signed off, and it is the layout of record from here on. It is not a clean run: the stages through the eco
 were rebuilt in an earlier session of this machine, and sign-off ran apart from ``make signoff``.
 
+Hold buffers
+------------
+
+scripts/hold_buffers.tcl on the signed-off database and its extraction (``6_final.odb``, ``6_final.spef``) sorts the
+hold buffers by the path they serve and reads the clock skew of each scan link, capture minus launch:
+
+.. code-block:: text
+
+   hold_buffers: 13010 hold buffers by name (hold<N> 13004, eco_hold_delay_<N> 6), 0 delay cells under other names
+   hold_buffers: shift                 7798 buffers in  7590 chains,  7590 endpoints
+   hold_buffers: functional            2146 buffers in  2019 chains,  2234 endpoints
+   hold_buffers: shift and functional  2625 buffers in  1453 chains,  3644 endpoints
+   hold_buffers: port input             441 buffers in   384 chains, 14474 endpoints
+   hold_buffers: 13507 scan links from a QN to an SI, 16 chain heads from ports
+   hold_buffers: links with hold buffers     9043,  1512 on the same clock leaf,  7531 across leaves
+   hold_buffers: links without hold buffers  4464,  3092 on the same clock leaf,  1372 across leaves
+   hold_buffers: skew BC (FF) with hold buffers    mean  +1.1 ps, min -26.3, p50  +0.1, p90  +8.4, p99 +26.8, max +41.7
+   hold_buffers: skew BC (FF) without hold buffers mean  -2.1 ps, min -43.1, p50  -0.1, p90  +0.6, p99  +2.4, max +10.7
+
+The repairs log 1,282, 3,652 and 2,731 hold buffers, while the databases gain 6,107 after the tree, 3,841 after
+global route and 3,056 in the eco, all named ``hold<N>``. Most hold buffers sit on scan links, and most scan links
+with hold buffers join flops on different clock leaves, where the capture clock arrives later at FF (p90 +8.4 ps).
+A chain order that keeps neighbouring flops on one leaf would remove most of them. One buffer at the root of
+``scan_en`` serves the 13,523 SE pins, which makes the port-input endpoint count. The repair is a later job.
+
 Layout
 ------
 
