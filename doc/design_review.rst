@@ -6,7 +6,7 @@ Each row gives a fault shown by a failing case, the fix now in the specification
 Rows R1 to R4 come from a second review of the plan.
 Bench runs are the ``+test`` runs of tb/zvrf_tb.sv that design.json lists. Quoted text is a message or report line of the test named.
 Make targets are those of the Makefile, and sign-off checks are named as ``signoff help checks`` lists them.
-Sign-off results on the final layout are those of run ``final-6`` unless a row names another.
+Sign-off results on the final layout are those of run ``final-7`` (its hold round to 10 ps) unless a row names another.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +51,7 @@ Sign-off results on the final layout are those of run ``final-6`` unless a row n
      - A registered ``sym_tready`` pops a word that was not taken, or sends one twice.
      - moderate
      - ``sym_tready``, ``axil_bready`` and ``axil_rready`` drive their output register's load enable directly, within the port budget.
-     - Bench run ``ready`` drives ``sym_tready`` (40%), ``axil_bready`` and ``axil_rready`` (35%) at random, and every symbol word and AXI4-Lite response is compared. Port budgets are judged by sign-off checks ``sdc`` and ``slack`` (mode ``func``) on the final layout. Both pass, with setup +18.1 ps at SS and hold +3.3 ps at FF.
+     - Bench run ``ready`` drives ``sym_tready`` (40%), ``axil_bready`` and ``axil_rready`` (35%) at random, and every symbol word and AXI4-Lite response is compared. Port budgets are judged by sign-off checks ``sdc`` and ``slack`` (mode ``func``) on the final layout. Both pass, with setup +18.1 ps at SS and hold +10.6 ps at FF.
    * - DR8
      - Two writers can take turns against one held op, so its wait is unbounded.
      - minor
@@ -81,7 +81,7 @@ Sign-off results on the final layout are those of run ``final-6`` unless a row n
      - An SRAM clock lead of 60 ps set at SS shrinks to about 33 ps at FF and leaves no hold margin at the SRAM inputs.
      - moderate
      - The lead is at least 60 ps at FF, about 110 ps at SS.
-     - Line "SRAM clock lead" of ``make cts-report`` and ``make final-report`` (flow/report_stage.tcl), which has no bound. Hold at FF is judged by sign-off check ``slack`` (hold, fast corner, modes ``func`` and ``shift``) on the final layout. The stage report gives a lead of 90.1 ps at FF (142.0 ps at SS) for the even bank of tile 0, and a report at FF alone gives 70.1 to 90.2 ps for all eight banks. Hold at FF passes (+3.3 ps, on a scan path).
+     - Line "SRAM clock lead" of ``make cts-report`` and ``make final-report`` (flow/report_stage.tcl), which has no bound. Hold at FF is judged by sign-off check ``slack`` (hold, fast corner, modes ``func`` and ``shift``) on the final layout. On run ``final-6``, whose tree ``final-7`` rebuilt unchanged, the stage report gives a lead of 90.1 ps at FF (142.0 ps at SS) for the even bank of tile 0, and a report at FF alone gives 70.1 to 90.2 ps for all eight banks. Hold at FF passes (+10.6 ps, on a scan path).
    * - DR14
      - The cell estimate of the plan, about 55,000 placed cells at eight lanes, leaves out hold buffers for shift, the clock tree and repair cells.
      - minor
