@@ -104,7 +104,7 @@ Functional slack is with ``scan_en`` at 0. Area is standard-cell area without SR
    * - ``tree-1``
      - ``a626f89`` on the placement of ``final-3``
      - clock tree, trial
-     - 
+     -
      -
      -
      -
@@ -206,13 +206,13 @@ Functional slack is with ``scan_en`` at 0. Area is standard-cell area without SR
      - 102,765 after global route
      -
    * - ``final-8``
-     - eco of ``254a884`` on the stage inputs of ``b2c3e65``, 8 and 12 threads
-     - incremental eco on the detailed route of ``final-7``
-     - see the record
-     - 
-     - see the record
-     -
-     - DRT-1231 in the third router pass of the first attempt
+     - eco of ``254a884`` and ``c5ca1c0`` on the stage inputs of ``b2c3e65``, 8 and 12 threads
+     - incremental eco on the detailed route of ``final-7``, stopped in its route
+     - +3.7 ps before the eco (extracted)
+     - 0
+     - -28.7 ps before the eco; 168 delay cells to 10 ps
+     - 0
+     - DRT-1231 in the third router pass; 41 violations on its nets after two passes
      -
      -
 

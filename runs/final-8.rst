@@ -1,0 +1,133 @@
+Incremental eco on the detailed route of final-7
+================================================
+
+The eco of ``final-5`` and ``final-7`` repaired hold to 15 ps with 2,731 hold buffers and then routed every signal net
+again, keeping the clock wires at the start of that route. The hold round after it reported 432 metal spacing
+violations, each on a clock net under the tree's non-default rule, which the eco's own route had not reported.
+This run replaces that eco by an incremental one (flow/eco.tcl and flow/eco_round.tcl of commit ``254a884``, taken
+onto the stage inputs of ``b2c3e65`` as commit ``ba5dd55``), on the detailed route of ``final-7`` copied into a new build
+folder.
+
+Clock spacing after the full route
+----------------------------------
+
+The 432 markers of the hold round name 269 clock nets (and 134 other nets as their second source). The wires of those
+clock nets were read from the detailed route (5_route.odb) and from the eco result (5_4_eco.odb) as sets of points
+and vias on each layer: 255 of the 269 differ. The eco's full route therefore ripped up and rerouted clock wires that
+it had been given as kept, without their 36 nm spacing, and reported no violation at its end, while an incremental
+route over the same wires reports them. The markers lie between a clock wire and a supply rail, a signal wire, a
+cell pin or another clock wire, all on M1 and M2 but two on M3. Their clock nets are the root nets of the gated
+trees, where the tree's non-default rule applies: 139 ``clknet_0_*`` nets and 103 clock gate outputs among them, and
+4 leaf nets.
+
+``drt::check_drc`` reads the plain design rules only and does not report these markers, so it cannot stand in for
+the router's count. On a window of 12 x 40 um around 104 of the markers it gave 4 markers on the detailed route and
+17 on the eco result, none of them a clock spacing marker.
+
+Hold before the eco
+-------------------
+
+On the extraction of the detailed route, endpoints under each hold slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - under 0 ps
+     - under 5 ps
+     - under 10 ps
+     - under 15 ps
+     - under 20 ps
+   * - SS (WC)
+     - 3
+     - 3
+     - 4
+     - 76
+     - 171
+   * - FF (BC)
+     - 11
+     - 36
+     - 155
+     - 3,007
+     - 6,433
+   * - TT (TC)
+     - 3
+     - 4
+     - 21
+     - 47
+     - 261
+
+A margin of 10 ps needs 155 endpoints at FF, where 15 ps needed 3,007.
+
+The new eco
+-----------
+
+Each endpoint under 10 ps at any corner gets a ``BUFx2_ASAP7_75t_L`` ahead of its pin, pass after pass while it
+stays under. The cells that the repair leaves alone are locked, the nets of the new cells and the signal nets of
+their row neighbours within 1 um are routed again, and the clock nets keep their wires.
+
+.. code-block:: text
+
+   eco: routed setup 3.7 ps, hold -28.7 ps, 0 setup and 11 hold endpoints failing, 0 slew violations
+   eco: hold pass 0: 155 endpoints under 10 ps, 155 delay cells
+   eco: hold pass 1: 11 endpoints under 10 ps, 11 delay cells
+   eco: hold pass 2: 2 endpoints under 10 ps, 2 delay cells
+   eco: 168 delay cells for hold
+   eco: 169 new or changed cells, 324 nets of theirs and 1086 of their neighbours to route again, 0 of them clock nets
+
+The first attempt, on 8 threads, routed those 1,410 nets for up to five passes of the router. Its first pass took 29
+minutes over the whole die and left 4,779 violations, its second 28 minutes and 829:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 829.
+   Viol/Layer          M1     M2     M3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0      2      0      9      0
+   EOL                  0      5      1      0      0      0      0      0
+   Metal Spacing      169    497     11      0      0      0      0      0
+   Recheck              3     56     29      2      0      0      0      0
+   Short                0     14      4      1      0      1      0      2
+   eolKeepOut           0     21      2      0      0      0      0      0
+   [ERROR DRT-1231] Pin g_tile\[1\].u_tile.u_bank_odd.hold_word\[25\]$_DFF_P_/SE does not have access point
+
+The third pass stopped with DRT-1231 on the scan enable pin of a bank's hold register, a pin whose net the eco had
+not touched. The round released the 83 wires around that cell and started the route again, which would have taken
+another hour or more on 8 threads, so the run was stopped. ``final-3``'s incremental eco also stopped with DRT-1231
+in its third pass each time, at other pins, and the hold rounds, whose routes end after the second pass, never met it.
+
+The 677 metal spacing violations left on M1 to M3 after the second pass match the 700 (185 on M1, 515 on M2) that
+the hold round of ``final-4`` met over a full route in which the clock nets had been routed again with the rest.
+This suggests that the spacing markers under the tree's rule come with the first detailed route as well, and not
+from the eco's full route alone: a full route does not report them, and an incremental route over the finished wires
+does. No incremental route was run on the first detailed route with nothing changed, which would settle it. The
+markers lie at the pins of the gated trees' root nets, and by reasoning the rule's 36 nm cannot hold there beside
+cell pins and rails that stand 18 nm apart. They are at least the default spacing, so sign-off's DRC passes, and the
+extraction holds their coupling. Crosstalk on those nets is not in the sign-off timing.
+
+Second attempt: two passes and no neighbour nets
+------------------------------------------------
+
+The eco of commit ``c5ca1c0`` (branch of ``b2c3e65``) routes only the 324 nets of its 169 new and changed cells and
+stops the router after its second pass, since DRT-1231 has only come in a third pass. It ran on 12 threads, 35
+minutes in all, 26 of them in the router:
+
+.. code-block:: text
+
+   eco: 169 new or changed cells, 324 nets of theirs and 0 of their neighbours to route again, 0 of them clock nets
+   [INFO DRT-0199]   Number of violations = 1498.
+   [INFO DRT-0199]   Number of violations = 712.
+   Viol/Layer          M1     M2     M3     V3     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      2      2      0      9      0
+   EOL                  0      0      0      0      0      1      0      0
+   Metal Spacing      169    500      3      0      0      1      0      0
+   Short                0     18      2      0      0      1      0      1
+   eolKeepOut           0      0      0      0      0      3      0      0
+   route violations: 712 routing violations left (673 Metal Spacing, 22 Short, 13 Lef58CutSpacingTable,
+     1 Lef58SpacingEndOfLine, 3 Lef58EolKeepOut), 41 of them on the 324 nets routed again
+   Error: eco.tcl, 44 eco: 41 routing violations on nets that the round routed, the first Metal Spacing on
+     eco_hold_buffer_net_7121224
+
+The round stops, as it must, on a violation left on a net that it routed: 17 of the 41 are shorts on M2 at the new
+delay cells. Two passes are too few for 168 new cells in this layout, and a third pass risks DRT-1231. The 669
+metal spacing violations on M1 and M2 are again those under the tree's rule. Neither attempt is taken into main,
+where the eco keeps its repair to 15 ps and its full route.

@@ -80,8 +80,7 @@ Open:
   holds with time to record. The tree stage now takes about 13 minutes in place of 43 and the repair after global
   route less (`tree-3`); the eco's full route of 111 minutes is the largest remaining part.
 - An incremental eco, which would replace that full route, met DRT-1231 (a pin without access point) in the router's
-  third pass on `final-8`, as in `final-3`. A variant with two passes and no neighbour nets is on branch `eco-check`
-  (`final-8`).
+  third pass, as in `final-3`, and with two passes it left 41 violations on its own nets (`final-8`).
 - The router reports about 670 metal spacing markers on M1 and M2 under the clock tree's non-default rule when it
   routes incrementally over a finished route (432 after the eco), and none at the end of a full route. They lie at
   the pins of the gated trees' root nets, at 18 to 34 nm against the rule's 36 nm, and at least the default spacing,
@@ -91,8 +90,8 @@ Open:
   later job.
 - One control mutant survives, the reset of the op port's `head_valid`. The register drains into R1 during any reset
   of the minimum width of four cycles, so no legal test can tell it apart.
-- flow/eco_hold.tcl repeats parts of flow/eco.tcl. The shared version (flow/eco_round.tcl) is on branch `eco-check`,
-  with the incremental eco, and has not routed to the end.
+- flow/eco_hold.tcl repeats parts of flow/eco.tcl. A shared version was written with the incremental eco of
+  `final-8` and has not routed to the end, so it is not in main.
 - The locked planned size `cells` (100,000) differs from the specification's planned 106,000 placed cells; sign-off's
   size check counts 85,596 cells against 1.5 times it and passes.
 - The hand-off views and their check, the integration notes' figures and the release notes are of `final-7`; release
