@@ -9,27 +9,9 @@ set top_signal_layer M7
 set supply_pin_layer M9
 set chain_count 16
 
-set passed 0
-set failed 0
-proc result {name problems} {
-  if {[llength $problems]} {
-    incr ::failed
-    puts "FAIL $name"
-    foreach problem [lrange $problems 0 19] {
-      puts "     $problem"
-    }
-    if {[llength $problems] > 20} {
-      puts "     and [expr {[llength $problems] - 20}] more"
-    }
-  } else {
-    incr ::passed
-    puts "PASS $name"
-  }
-}
-
+source [file join [file dirname [file normalize [info script]]] check_result.tcl]
 proc finish {} {
-  puts "floorplan check: $::passed passed, $::failed failed"
-  exit [expr {$::failed ? 1 : 0}]
+  finish_checks "floorplan check"
 }
 
 # inputs

@@ -3,28 +3,10 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "flow"}]
 
-set passed 0
-set failed 0
+source [file join [file dirname [file normalize [info script]]] check_result.tcl]
 set report_dir $::env(REPORTS_DIR)
-proc result {name problems} {
-  if {[llength $problems]} {
-    incr ::failed
-    puts "FAIL $name"
-    foreach problem [lrange $problems 0 19] {
-      puts "     $problem"
-    }
-    if {[llength $problems] > 20} {
-      puts "     and [expr {[llength $problems] - 20}] more"
-    }
-  } else {
-    incr ::passed
-    puts "PASS $name"
-  }
-}
-
 proc finish {} {
-  puts "place check, $::mode: $::passed passed, $::failed failed"
-  exit [expr {$::failed ? 1 : 0}]
+  finish_checks "place check, $::mode"
 }
 
 if {![info exists ::env(CHECK_DB)] || ![file readable $::env(CHECK_DB)]} {
