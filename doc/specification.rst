@@ -481,8 +481,7 @@ own size check counts placed cells (standard cells and tie cells, without taps, 
      -
      - 106,000
 
-The hold round of run ``final-7`` is not signed off. The signed-off layout of run ``final-6`` has 106,001 placed
-cells, one more than the eco result.
+The hold round of run ``final-7`` is the signed-off layout, with 106,007 placed cells.
 
 Threshold voltages
 ------------------
