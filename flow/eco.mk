@@ -5,6 +5,11 @@ export ECO_SETUP_MARGIN = 5
 # the eco of run final-3 repaired hold to 5 ps, and its full route took 6.4 ps from the repaired paths; that of
 # run final-4 repaired to 10 ps and its full route, which moved the clock wires too, took 21 ps at two endpoints
 export ECO_HOLD_MARGIN = 15
+# endpoints under this on the extraction get delay cells first, since repair_timing misreads some of them
+export ECO_HOLD_DELAY_MARGIN = 10
+export ECO_HOLD_DELAY_CELL = BUFx2_ASAP7_75t_L
+export ECO_HOLD_PASSES = 3
+export ECO_HOLD_SETUP_RESERVE = 50
 # sign-off times TT as well, and the global route of the third pass missed hold there by 1.6 ps at 13 port
 # registers that the flow's repair at WC and BC did not see. The SRAM and the port driver models are
 # typical only, and serve TC as they are.

@@ -63,6 +63,34 @@ source $::env(FLOW_DIR)/grt_layers.tcl
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
+# endpoints under ECO_HOLD_DELAY_MARGIN on the extraction first get a delay cell ahead of their pin, pass after pass
+# while they stay under it, since repair_timing's own estimate read such endpoints as met (10.8 ps against 3.3 ps
+# extracted on final-5), and they were the ones left under 10 ps after the full route
+set delay_cells 0
+for {set pass 0} {$pass < $::env(ECO_HOLD_PASSES)} {incr pass} {
+  set endpoints [dict create]
+  foreach corner $::env(ECO_CORNERS) {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $::env(ECO_HOLD_DELAY_MARGIN) \
+        -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $path_end endpoint]
+      if {[get_property $pin is_port]} {
+        error "eco: output port [get_full_name $pin] under the hold margin at $corner"
+      }
+      dict set endpoints [get_full_name $pin] 1
+    }
+  }
+  set inserted 0
+  foreach name [dict keys $endpoints] {
+    if {[get_property [get_pins $name] slack_max] < $::env(ECO_HOLD_SETUP_RESERVE)} continue
+    set pin [get_pins $name]
+    insert_buffer -buffer_cell $::env(ECO_HOLD_DELAY_CELL) -net [get_full_name [get_nets -of_objects $pin]] \
+      -load_pins [list $pin] -buffer_name eco_delay_$delay_cells -net_name eco_delay_net_$delay_cells
+    incr delay_cells
+    incr inserted
+  }
+  puts "eco: hold pass $pass: [dict size $endpoints] endpoints under $::env(ECO_HOLD_DELAY_MARGIN) ps, $inserted delay cells"
+  if {!$inserted} break
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 set locked {}

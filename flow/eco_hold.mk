@@ -3,9 +3,6 @@
 # hold endpoints under this margin at any corner of ECO_CORNERS get a delay cell, and the round does nothing
 # while hold meets it. A top that times the block flat reads hold inside it 4 to 6 ps worse than the block alone.
 export ECO_HOLD_ROUND_MARGIN = 10
-export ECO_HOLD_DELAY_CELL = BUFx2_ASAP7_75t_L
-# an endpoint with less setup slack than this is left alone and shows in the round's log
-export ECO_HOLD_SETUP_RESERVE = 50
 # the router's last pass of the round, counted from 0, after which a violation left on a net that it routed
 # fails the round. Further passes on final-4 and final-5 left the count of violations elsewhere unchanged.
 export ECO_HOLD_ROUTE_PASSES = 1
