@@ -131,3 +131,61 @@ The round stops, as it must, on a violation left on a net that it routed: 17 of 
 delay cells. Two passes are too few for 168 new cells in this layout, and a third pass risks DRT-1231. The 669
 metal spacing violations on M1 and M2 are again those under the tree's rule. Neither attempt is taken into main,
 where the eco keeps its repair to 15 ps and its full route.
+
+Delay cells ahead of the eco's repair, with its full route
+----------------------------------------------------------
+
+The eco of main keeps its repair to 15 ps and its full route, and commit ``0f1d768`` (taken into main as
+``2127052``) adds ahead of that repair the delay cells of the attempts above at every endpoint under 10 ps on the
+extraction, since ``repair_timing -hold`` misreads those endpoints by its own estimate. It ran on the same detailed
+route on 14 threads in 77 minutes, 57 of them in the router:
+
+.. code-block:: text
+
+   eco: hold pass 0: 156 endpoints under 10 ps, 156 delay cells
+   eco: hold pass 1: 7 endpoints under 10 ps, 7 delay cells
+   eco: hold pass 2: 0 endpoints under 10 ps, 0 delay cells
+   [INFO RSZ-0046] Found 2931 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2737 hold buffers.
+   eco: 3064 new cells, 1 changed, 23088 nets to route again, 17003 of them beside a new or changed cell
+   eco: every signal net is routed again but 1862 clock nets
+   eco: after the eco setup 23.1 ps, hold 8.7 ps, 0 setup and 0 hold endpoints failing, 11 slew violations
+   eco: after the eco WC setup 23.1 ps, hold 15.1 ps
+   eco: after the eco BC setup 232.3 ps, hold 8.7 ps
+   eco: after the eco TC setup 167.7 ps, hold 16.6 ps
+
+The router's passes left 23,955, 2,270, 1,477, 37, 5, 1, 1 and 0 violations. On the eco's own extraction, endpoints
+under each hold slack after the eco:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - under 0 ps
+     - under 5 ps
+     - under 10 ps
+     - under 15 ps
+     - under 20 ps
+   * - SS (WC)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 78
+   * - FF (BC)
+     - 0
+     - 0
+     - 1
+     - 127
+     - 3,562
+   * - TT (TC)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 4
+
+The eco of ``final-7`` left six endpoints under 10 ps at FF, with hold +3.3 ps, setup +18.0 ps and 19 slew misses,
+so the hold round now meets one endpoint in place of six. The eco result has 105,993 placed cells (counted as the
+own size check counts them), of which 12,834 are named ``hold<N>``, and 163 delay cells. The hold round, final, views and sign-off were not run on
+this result, which stays a trial: its stage inputs are those of ``b2c3e65`` with the eco of ``0f1d768``.

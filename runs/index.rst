@@ -206,14 +206,14 @@ Functional slack is with ``scan_en`` at 0. Area is standard-cell area without SR
      - 102,765 after global route
      -
    * - ``final-8``
-     - eco of ``254a884`` and ``c5ca1c0`` on the stage inputs of ``b2c3e65``, 8 and 12 threads
-     - incremental eco on the detailed route of ``final-7``, stopped in its route
-     - +3.7 ps before the eco (extracted)
+     - eco of ``254a884``, ``c5ca1c0`` and ``0f1d768`` on the stage inputs of ``b2c3e65``, 8 to 14 threads
+     - incremental eco on the detailed route of ``final-7``, stopped in its route; delay cells ahead of the full-route eco
+     - +23.1 ps after the full-route eco (its own timing, extracted)
      - 0
-     - -28.7 ps before the eco; 168 delay cells to 10 ps
+     - +8.7 ps at FF, +15.1 ps at SS, +16.6 ps at TT after the full-route eco, 1 endpoint under 10 ps
      - 0
-     - DRT-1231 in the third router pass; 41 violations on its nets after two passes
-     -
+     - incremental: DRT-1231 in the third router pass, 41 violations on its nets after two; full route: 0 router violations
+     - 105,993 after the eco
      -
 
 Records: `synth-settings <synth-settings.rst>`_, `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_.

@@ -75,12 +75,15 @@ Closed:
 
 Open:
 - `make signoff` has not passed as a whole from an empty build folder on one commit. The stages of the flow now in
-  main (tree and hold margin of `195415f`) have not run to detailed route. A clean run took 4 hours 42 minutes through
+  main (tree and hold margin of `195415f`, eco of `2127052`) have not run together. A clean run took 4 hours 42 minutes through
   the eco, and the eco and its round, final, views and sign-off add about 1 hour 40 minutes, more than one session
   holds with time to record. The tree stage now takes about 13 minutes in place of 43 and the repair after global
   route less (`tree-3`); the eco's full route of 111 minutes is the largest remaining part.
 - An incremental eco, which would replace that full route, met DRT-1231 (a pin without access point) in the router's
-  third pass, as in `final-3`, and with two passes it left 41 violations on its own nets (`final-8`).
+  third pass, as in `final-3`, and with two passes it left 41 violations on its own nets (`final-8`). The eco in main
+  keeps its full route and now puts delay cells at the endpoints under 10 ps ahead of its repair: on the detailed
+  route of `final-7` it ended with hold +8.7 ps at FF and one endpoint under 10 ps, in place of six (`final-8`, eco
+  alone; the hold round and sign-off were not run on it).
 - The router reports about 670 metal spacing markers on M1 and M2 under the clock tree's non-default rule when it
   routes incrementally over a finished route (432 after the eco), and none at the end of a full route. They lie at
   the pins of the gated trees' root nets, at 18 to 34 nm against the rule's 36 nm, and at least the default spacing,
