@@ -74,11 +74,12 @@ Closed:
   the size check) and the views check, each seen to fail on its bad inputs in `tests/cases/`.
 
 Open:
-- `make signoff` has not passed as a whole from an empty build folder on one commit. The stages of the flow now in
-  main (tree and hold margin of `195415f`, eco of `2127052`) have not run together. A clean run took 4 hours 42 minutes through
-  the eco, and the eco and its round, final, views and sign-off add about 1 hour 40 minutes, more than one session
-  holds with time to record. The tree stage now takes about 13 minutes in place of 43 and the repair after global
-  route less (`tree-3`); the eco's full route of 111 minutes is the largest remaining part.
+- `make signoff` has not passed as a whole from an empty build folder on one commit, and release 1.0 waits for that
+  run. The stages now in main (tree and hold margin of `195415f`, eco of `2127052`) have not run together. By the
+  stage times of `final-7`, `tree-3` and `final-8` a clean run takes about 5 hours 30 minutes on 14 threads: tree
+  about 10 minutes (43 before), global route about 30 (46 before), detailed route 82, eco 77 to 111, hold round
+  about 50 (its route passes over the whole die), final, views and sign-off about 45. That leaves little time to
+  record within a session.
 - An incremental eco, which would replace that full route, met DRT-1231 (a pin without access point) in the router's
   third pass, as in `final-3`, and with two passes it left 41 violations on its own nets (`final-8`). The eco in main
   keeps its full route and now puts delay cells at the endpoints under 10 ps ahead of its repair: on the detailed
@@ -97,8 +98,8 @@ Open:
   `final-8` and has not routed to the end, so it is not in main.
 - The locked planned size `cells` (100,000) differs from the specification's planned 106,000 placed cells; sign-off's
   size check counts 85,596 cells against 1.5 times it and passes.
-- The hand-off views and their check, the integration notes' figures and the release notes are of `final-7`; release
-  1.0 waits for the clean run.
+- The hand-off views, their check and the integration notes' figures are those of `final-7`. The integration notes
+  give no clock insertion at TT and no register skew at SS.
 
 ## Build and test
 
