@@ -1,12 +1,12 @@
-Incremental eco on the detailed route of final-7
-================================================
+Eco trials on the detailed route of final-7
+===========================================
 
 The eco of ``final-5`` and ``final-7`` repaired hold to 15 ps with 2,731 hold buffers and then routed every signal net
 again, keeping the clock wires at the start of that route. The hold round after it reported 432 metal spacing
 violations, each on a clock net under the tree's non-default rule, which the eco's own route had not reported.
-This run replaces that eco by an incremental one (flow/eco.tcl and flow/eco_round.tcl of commit ``254a884``, taken
-onto the stage inputs of ``b2c3e65`` as commit ``ba5dd55``), on the detailed route of ``final-7`` copied into a new build
-folder.
+This run tries an incremental eco in its place (flow/eco.tcl and flow/eco_round.tcl of commit ``254a884``, taken
+onto the stage inputs of ``b2c3e65`` as commit ``ba5dd55``), and then the full-route eco with delay cells ahead of its
+repair, each on the detailed route of ``final-7`` copied into a new build folder.
 
 Clock spacing after the full route
 ----------------------------------

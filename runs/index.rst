@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run below was made from the committed scripts with ``make`` in a build folder outside the repository, on 7 threads
-up to ``final-2``, on 14 for ``final-3``, ``final-5`` and ``final-6``, on 2 for ``tree-1`` and ``tree-3``, on 4 for ``route-3`` and on 8 for ``tree-2`` and ``route-4``.
+up to ``final-2``, on 14 for ``final-3``, ``final-5`` and ``final-6``, on 2 for ``tree-1`` and ``tree-3``, on 4 for ``route-3``, on 8 for ``tree-2`` and ``route-4``, and on 8 to 14 for ``final-8``.
 Slack is at SS (WC libraries, 0.63 V, 100 C) for setup and at FF (BC) for hold, with 5% on-chip variation and the
 specification's uncertainty. Before the clock tree, clocks are ideal, so hold figures are indicative only.
 Functional slack is with ``scan_en`` at 0. Area is standard-cell area without SRAMs and taps.
