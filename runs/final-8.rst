@@ -189,3 +189,21 @@ The eco of ``final-7`` left six endpoints under 10 ps at FF, with hold +3.3 ps, 
 so the hold round now meets one endpoint in place of six. The eco result has 105,993 placed cells (counted as the
 own size check counts them), of which 12,834 are named ``hold<N>``, and 163 delay cells. The hold round, final, views and sign-off were not run on
 this result, which stays a trial: its stage inputs are those of ``b2c3e65`` with the eco of ``0f1d768``.
+
+The hold round of ``b2c3e65`` then ran on that eco result on 14 threads (39 minutes to its stop). It swapped the
+same clock leaf driver to SLVT, buffered the nets over a slew limit and put one delay cell ahead of the endpoint under
+10 ps, and its route of two passes ended with two violations on its own nets:
+
+.. code-block:: text
+
+   eco_hold: g_tile[3].u_tile.u_bank_even.hold_word[3]$_DFF_P_/SI at hold 8.7 ps, setup 355.4 ps
+   eco_hold: 3 new or changed cells, 6 nets to route again, 0 of them clock nets
+   [INFO DRT-0199]   Number of violations = 490.
+   [INFO DRT-0199]   Number of violations = 438.
+   eco_hold: 438 routing violations left (436 Metal Spacing, 1 Short, 1 Lef58CutSpacingTable), 2 of them on the 6 nets routed again
+   Error: eco_hold.tcl, 255 eco_hold: 2 routing violations on nets that the round routed, the first Short on net24220
+
+The short lies on M4 between the new net of a slew buffer and the write data of an SRAM of tile 2. So the round's
+route of two passes, which served ``final-6`` and ``final-7``, can leave a violation on its own nets, and a third pass
+risks DRT-1231. This holds for the flow in main as well, whose hold round is the same. Final, views and sign-off were
+not run.

@@ -212,7 +212,7 @@ Functional slack is with ``scan_en`` at 0. Area is standard-cell area without SR
      - 0
      - +8.7 ps at FF, +15.1 ps at SS, +16.6 ps at TT after the full-route eco, 1 endpoint under 10 ps
      - 0
-     - incremental: DRT-1231 in the third router pass, 41 violations on its nets after two; full route: 0 router violations
+     - incremental: DRT-1231 in the third router pass, 41 violations on its nets after two; full route: 0 router violations; hold round after it: 2 violations on its nets
      - 105,993 after the eco
      -
 

@@ -83,8 +83,9 @@ Open:
 - An incremental eco, which would replace that full route, met DRT-1231 (a pin without access point) in the router's
   third pass, as in `final-3`, and with two passes it left 41 violations on its own nets (`final-8`). The eco in main
   keeps its full route and now puts delay cells at the endpoints under 10 ps ahead of its repair: on the detailed
-  route of `final-7` it ended with hold +8.7 ps at FF and one endpoint under 10 ps, in place of six (`final-8`, eco
-  alone; the hold round and sign-off were not run on it).
+  route of `final-7` it ended with hold +8.7 ps at FF and one endpoint under 10 ps, in place of six (`final-8`). The
+  hold round after it stopped with two violations on its own nets after its two router passes (a short on M4 beside
+  an SRAM's write data), so the round's short route can fail in a clean run too.
 - The router reports about 670 metal spacing markers on M1 and M2 under the clock tree's non-default rule when it
   routes incrementally over a finished route (432 after the eco), and none at the end of a full route. They lie at
   the pins of the gated trees' root nets, at 18 to 34 nm against the rule's 36 nm, and at least the default spacing,
