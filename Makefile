@@ -27,8 +27,8 @@ place_hash := $(call hash,$(addprefix $(PROJECT)/flow/,place.mk scan_stitch.tcl 
 cts_hash := $(call hash,$(addprefix $(PROJECT)/flow/,cts.mk cts.tcl clear_srams.tcl clock_arrival.tcl port_skew.tcl),$(place_hash))
 grt_hash := $(call hash,$(addprefix $(PROJECT)/flow/,route.mk grt_layers.tcl grt_repair.tcl clear_srams.tcl global_connect.tcl),$(cts_hash))
 route_hash := $(call hash,$(addprefix $(PROJECT)/flow/,route.mk route_fill.tcl),$(grt_hash))
-eco_hash := $(call hash,$(addprefix $(PROJECT)/flow/,eco.mk eco_extract.tcl eco.tcl grt_layers.tcl global_connect.tcl),$(route_hash))
-eco_hold_hash := $(call hash,$(addprefix $(PROJECT)/flow/,eco_hold.mk eco_hold.tcl route_violations.tcl grt_layers.tcl global_connect.tcl),$(eco_hash))
+eco_hash := $(call hash,$(addprefix $(PROJECT)/flow/,eco.mk eco_extract.tcl eco.tcl eco_common.tcl grt_layers.tcl global_connect.tcl),$(route_hash))
+eco_hold_hash := $(call hash,$(addprefix $(PROJECT)/flow/,eco_hold.mk eco_hold.tcl eco_common.tcl route_violations.tcl grt_layers.tcl global_connect.tcl),$(eco_hash))
 final_hash := $(call hash,$(addprefix $(PROJECT)/flow/,final.mk),$(eco_hold_hash))
 
 .PHONY: synth floorplan place cts grt route eco eco-hold final ci-place floorplan-check floorplan-check-cases place-reports clean-flow

@@ -3,6 +3,7 @@
 # corner, and the flow's own repairs see WC and BC only
 set ::env(CORNERS) $::env(ECO_CORNERS)
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -50,10 +51,7 @@ if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN) && !$
 }
 
 # cells before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+set before [eco_cells $block]
 
 # repair
 # fillers go out so that new cells find room. Cells that the repair leaves alone stay locked during
@@ -64,50 +62,17 @@ global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
 # endpoints under ECO_HOLD_DELAY_MARGIN on the extraction first get a delay cell ahead of their pin, pass after pass
-# while they stay under it, since repair_timing's own estimate read such endpoints as met (10.8 ps against 3.3 ps
-# extracted on final-5), and they were the ones left under 10 ps after the full route
+# while they stay under it, since they were the ones left under 10 ps after the full route
 set delay_cells 0
 for {set pass 0} {$pass < $::env(ECO_HOLD_PASSES)} {incr pass} {
-  set endpoints [dict create]
-  foreach corner $::env(ECO_CORNERS) {
-    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $::env(ECO_HOLD_DELAY_MARGIN) \
-        -group_path_count 100000 -endpoint_path_count 1] {
-      set pin [get_property $path_end endpoint]
-      if {[get_property $pin is_port]} {
-        error "eco: output port [get_full_name $pin] under the hold margin at $corner"
-      }
-      dict set endpoints [get_full_name $pin] 1
-    }
-  }
-  set inserted 0
-  foreach name [dict keys $endpoints] {
-    if {[get_property [get_pins $name] slack_max] < $::env(ECO_HOLD_SETUP_RESERVE)} continue
-    set pin [get_pins $name]
-    insert_buffer -buffer_cell $::env(ECO_HOLD_DELAY_CELL) -net [get_full_name [get_nets -of_objects $pin]] \
-      -load_pins [list $pin] -buffer_name eco_delay_$delay_cells -net_name eco_delay_net_$delay_cells
-    incr delay_cells
-    incr inserted
-  }
-  puts "eco: hold pass $pass: [dict size $endpoints] endpoints under $::env(ECO_HOLD_DELAY_MARGIN) ps, $inserted delay cells"
+  set inserted [eco_delay_cells "eco: hold pass $pass" $::env(ECO_HOLD_DELAY_MARGIN) $::env(ECO_HOLD_SETUP_RESERVE) \
+    $::env(ECO_HOLD_DELAY_CELL) eco_delay $delay_cells]
+  incr delay_cells $inserted
   if {!$inserted} break
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+eco_legalize $block $before
 
 # wires of changed nets
 set changed_nets [dict create]
@@ -115,9 +80,8 @@ set new_cells 0
 set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {[dict exists $before $name]} {
-    if {[dict get $before $name] eq $now} continue
+    if {[eco_unchanged $before $inst]} continue
     incr changed_cells
   } else {
     incr new_cells
@@ -135,8 +99,7 @@ set repaired_nets $changed_nets
 set reach [expr {round($::env(ECO_NEIGHBOUR_UM) * [$block getDbUnitsPerMicron])}]
 set spans [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+  if {[eco_unchanged $before $inst]} continue
   set box [$inst getBBox]
   dict lappend spans [$box yMin] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
 }
@@ -175,50 +138,14 @@ if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_E
 # a pin that is still left without access (DRT-1231) names its cell: the wires of every net of that cell and of
 # its neighbours go, and the route runs again, up to ECO_ACCESS_RETRIES times. After that every signal wire
 # goes and the nets are routed again on their guides.
-proc eco_release_around {block inst_name reach} {
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error "eco: no cell $inst_name"
-  }
-  set box [$inst getBBox]
-  set released 0
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
-    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr released
-    }
-  }
-  return $released
-}
 # ECO_FULL_REROUTE=1 sends every signal net through the router again from the start. The eco of run final-3
 # met DRT-1231 in the third pass of every incremental route, each time at other pins, while the full route of
 # the same layout had met none.
-set routed 0
 set attempts $::env(ECO_ACCESS_RETRIES)
 if {$::env(ECO_FULL_REROUTE)} {
   set attempts -1
 }
-for {set attempt 0} {$attempt <= $attempts} {incr attempt} {
-  # the error message holds only its number, so the router's output is kept to find the pin
-  set output $::env(REPORTS_DIR)/5_4_eco_route_$attempt.log
-  if {![catch {tee -file $output [list detailed_route {*}$route_args]} message]} {
-    set routed 1
-    break
-  }
-  set stream [open $output]
-  set text [read $stream]
-  close $stream
-  if {![string match *DRT-1231* $message] || ![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text -> inst_name]} {
-    error $message
-  }
-  set released [eco_release_around $block $inst_name $reach]
-  puts "eco: $message; $released wires around $inst_name go, attempt [expr {$attempt + 1}]"
-}
+lassign [eco_route eco $block $route_args $::env(REPORTS_DIR)/5_4_eco_route $attempts $reach 0] routed released
 # The clock nets keep their wires unless a new or changed cell is on them (their neighbours' cells aside). In the eco
 # of run final-4 they were routed again with the rest, and two repaired scan-chain heads lost 21 ps of hold.
 if {!$routed} {

@@ -4,6 +4,8 @@
 # again, so that the clock nets and every other wire keep the routes that the extraction saw.
 set ::env(CORNERS) $::env(ECO_CORNERS)
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
+source $::env(FLOW_DIR)/route_violations.tcl
 load_design 5_4_eco.odb 6_1_fill.sdc
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -117,16 +119,8 @@ if {$hold >= $::env(ECO_HOLD_ROUND_MARGIN) && !$slew} {
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay min -fields {slew cap fanout} -digits 1
 
-# cells before the repair, by name: master, location, orientation
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-proc unchanged {inst} {
-  set name [$inst getName]
-  return [expr {[dict exists $::before $name] &&
-    [dict get $::before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]}]
-}
+# cells before the repair
+set before [eco_cells $block]
 
 # repair: every cell that the repair leaves alone stays where it is
 source $::env(FLOW_DIR)/grt_layers.tcl
@@ -137,55 +131,15 @@ if {$slew} {
 
 # hold endpoints under the margin get a delay cell ahead of their pin. repair_timing -hold on the eco result of
 # run final-5 estimated the worst endpoint at 10.8 ps against 3.3 ps on the extraction, and inserted nothing.
-set endpoints [dict create]
-foreach corner $::env(ECO_CORNERS) {
-  foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $::env(ECO_HOLD_ROUND_MARGIN) \
-      -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path_end endpoint]
-    if {[get_property $pin is_port]} {
-      error "eco_hold: output port [get_full_name $pin] under the hold margin at $corner"
-    }
-    set name [get_full_name $pin]
-    set slack [get_property $path_end slack]
-    if {![dict exists $endpoints $name] || $slack < [dict get $endpoints $name]} {
-      dict set endpoints $name $slack
-    }
-  }
-}
-set buffered 0
-foreach {name slack} $endpoints {
-  set setup [get_property [get_pins $name] slack_max]
-  if {$setup < $::env(ECO_HOLD_SETUP_RESERVE)} {
-    puts [format "eco_hold: %s at hold %.1f ps left alone, setup %.1f ps" $name $slack $setup]
-    continue
-  }
-  puts [format "eco_hold: %s at hold %.1f ps, setup %.1f ps" $name $slack $setup]
-  set pin [get_pins $name]
-  insert_buffer -buffer_cell $::env(ECO_HOLD_DELAY_CELL) -net [get_full_name [get_nets -of_objects $pin]] \
-    -load_pins [list $pin] -buffer_name eco_hold_delay_$buffered -net_name eco_hold_delay_net_$buffered
-  incr buffered
-}
-puts "eco_hold: $buffered hold endpoints under $::env(ECO_HOLD_ROUND_MARGIN) ps buffered"
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]
-      && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+eco_delay_cells eco_hold $::env(ECO_HOLD_ROUND_MARGIN) $::env(ECO_HOLD_SETUP_RESERVE) $::env(ECO_HOLD_DELAY_CELL) \
+  eco_hold_delay 0
+eco_legalize $block $before
 
 # wires of the nets of new and changed cells; clock nets keep theirs unless a cell on them changed
 set nets [dict create]
 set cells 0
 foreach inst [$block getInsts] {
-  if {[unchanged $inst]} continue
+  if {[eco_unchanged $before $inst]} continue
   incr cells
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -206,52 +160,40 @@ puts "eco_hold: $cells new or changed cells, [dict size $nets] nets to route aga
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
 
 # detailed route: a pin left without access (DRT-1231) sends the wires of every net of its cell's
-# neighbourhood, clock nets aside, and the route runs again, up to ECO_ACCESS_RETRIES times
-# the route stops after ECO_HOLD_ROUTE_PASSES passes, and the round fails if a violation that is left touches a net
-# that it routed
+# neighbourhood, clock nets aside, and the route runs again, up to ECO_ACCESS_RETRIES times. The route stops after
+# ECO_HOLD_ROUTE_PASSES passes. A violation left on a net that the round routed sends the wires of every signal net
+# in it, and the route runs again, up to ECO_HOLD_ROUTE_REPAIRS times; after that the round fails. The round of run
+# final-8 left a short on M4 between a new buffer's net and an SRAM write-data net after its two passes.
 set drc_report $::env(REPORTS_DIR)/5_5_eco_hold_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter $::env(ECO_HOLD_ROUTE_PASSES) -verbose 1]
 set reach [expr {round($::env(ECO_NEIGHBOUR_UM) * [$block getDbUnitsPerMicron])}]
-set routed 0
-for {set attempt 0} {$attempt <= $::env(ECO_ACCESS_RETRIES)} {incr attempt} {
-  set output $::env(REPORTS_DIR)/5_5_eco_hold_route_$attempt.log
-  if {![catch {tee -file $output [list detailed_route {*}$route_args]} message]} {
-    set routed 1
-    break
+for {set repair 0} {1} {incr repair} {
+  lassign [eco_route eco_hold $block $route_args $::env(REPORTS_DIR)/5_5_eco_hold_route_$repair \
+    $::env(ECO_ACCESS_RETRIES) $reach 1] routed released
+  if {!$routed} {
+    error "eco_hold: the route met DRT-1231 on every one of [expr {$::env(ECO_ACCESS_RETRIES) + 1}] attempts"
   }
-  set stream [open $output]
-  set text [read $stream]
-  close $stream
-  if {![string match *DRT-1231* $message] || ![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text -> name]} {
-    error $message
+  set nets [dict merge $nets $released]
+  set own [route_violations $drc_report $nets]
+  if {![llength $own]} break
+  if {$repair >= $::env(ECO_HOLD_ROUTE_REPAIRS)} {
+    error "eco_hold: [llength $own] routing violations on nets that the round routed after $repair repairs,\
+      the first [lindex $own 0] ($drc_report)"
   }
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco_hold: no cell $name"
-  }
-  set box [$inst getBBox]
-  set released 0
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
-    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      dict set nets [$net getName] $net
-      incr released
+  set again 0
+  foreach name [route_violation_nets $drc_report $nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco_hold: no net $name, named in $drc_report"
     }
+    if {[$net isSpecial] || ([$net getSigType] eq "CLOCK" && ![dict exists $nets $name])} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr again
+    }
+    dict set nets $name $net
   }
-  puts "eco_hold: $message; $released wires around $name go, attempt [expr {$attempt + 1}]"
-}
-if {!$routed} {
-  error "eco_hold: the route met DRT-1231 on every one of [expr {$::env(ECO_ACCESS_RETRIES) + 1}] attempts"
-}
-source $::env(FLOW_DIR)/route_violations.tcl
-set own [route_violations $drc_report $nets]
-if {[llength $own]} {
-  error "eco_hold: [llength $own] routing violations on nets that the round routed, the first [lindex $own 0] ($drc_report)"
+  puts "eco_hold: [llength $own] violations on its nets ([join $own {, }]); $again nets lose their wires, repair [expr {$repair + 1}]"
 }
 if {[check_antennas]} {
   repair_antennas

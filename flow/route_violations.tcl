@@ -1,36 +1,80 @@
 # the router also reports violations in wires that the round left alone: 700 metal spacing violations on M1
 # and M2 on final-4, the same after its second pass, and 442 on final-5 after its first, where the eco's own route
 # had ended with none. Those are left to sign-off's DRC and routing checks.
-proc route_violations {report routed} {
+
+# the router's report, read in full: a list with an element for each violation, its type and the nets that it
+# names. A line that is not read stops the reading.
+proc read_route_violations {report} {
   if {![file exists $report]} {
     error "eco_hold: the router wrote no report $report"
   }
   set stream [open $report]
   set text [read $stream]
   close $stream
-  set total 0
-  set sources 0
-  set own {}
-  set types [dict create]
+  set violations {}
+  set type ""
   foreach line [split $text \n] {
-    if {[regexp {^violation type: (.+)$} $line -> type]} {
-      incr total
-      dict incr types $type
+    if {[regexp {^violation type: (.+)$} $line -> next]} {
+      if {$type ne ""} {
+        error "eco_hold: violation $type without a source line in $report"
+      }
+      set type $next
     } elseif {[regexp {^\s*srcs:(.*)$} $line -> names]} {
-      incr sources
+      if {$type eq ""} {
+        error "eco_hold: source line without a violation type in $report: $line"
+      }
+      set nets {}
       foreach name [split [string trim $names] " "] {
-        if {[regexp {^net:(.+)$} $name -> net] && [dict exists $routed $net]} {
-          lappend own "$type on $net"
+        if {[regexp {^net:(.+)$} $name -> net]} {
+          lappend nets $net
         }
       }
+      lappend violations [list $type $nets]
+      set type ""
     } elseif {![regexp {^\s*bbox = } $line] && [string trim $line] ne ""} {
       error "eco_hold: unread line in $report: $line"
     }
   }
-  if {$sources != $total} {
-    error "eco_hold: $total violations but $sources source lines in $report"
+  if {$type ne ""} {
+    error "eco_hold: violation $type without a source line in $report"
   }
-  puts "eco_hold: $total routing violations left ([join [lmap {type count} $types {string cat "$count $type"}] {, }]),\
+  return $violations
+}
+
+# violations on the routed nets (a dictionary by net name), as "TYPE on NET"
+proc route_violations {report routed} {
+  set types [dict create]
+  set own {}
+  set violations [read_route_violations $report]
+  foreach violation $violations {
+    lassign $violation type nets
+    dict incr types $type
+    foreach net $nets {
+      if {[dict exists $routed $net]} {
+        lappend own "$type on $net"
+      }
+    }
+  }
+  puts "eco_hold: [llength $violations] routing violations left ([join [lmap {type count} $types {string cat "$count $type"}] {, }]),\
     [llength $own] of them on the [dict size $routed] nets routed again"
   return $own
+}
+
+# every net named in a violation on a routed net, the routed net itself and the others, once each
+proc route_violation_nets {report routed} {
+  set names [dict create]
+  foreach violation [read_route_violations $report] {
+    lassign $violation type nets
+    set touched 0
+    foreach net $nets {
+      if {[dict exists $routed $net]} {
+        set touched 1
+      }
+    }
+    if {!$touched} continue
+    foreach net $nets {
+      dict set names $net 1
+    }
+  }
+  return [dict keys $names]
 }
