@@ -50,22 +50,10 @@ out [format "cell area           %.1f um2, taps %.1f um2, SRAMs %.1f um2" $cell_
 out [format "utilization         %.2f%% of %.1f x %.1f um" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}] [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
 
 # slack per clock and corner
-# pathend objects last only until the next search, so each list is read before the next one is made
+source $::env(FLOW_DIR)/slack_line.tcl
 foreach {corner kind} {WC max BC min WC min} {
   foreach clock {core_clk cfg_clk} {
-    set check [expr {$kind eq "max" ? "setup" : "hold"}]
-    set total 0.0
-    set failing 0
-    foreach path_end [find_timing_paths -path_delay $kind -corner $corner -to [get_clocks $clock] -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-      set total [expr {$total + [get_property $path_end slack]}]
-      incr failing
-    }
-    set worst [find_timing_paths -path_delay $kind -corner $corner -to [get_clocks $clock] -group_path_count 1 -endpoint_path_count 1 -slack_max 1e6]
-    if {![llength $worst]} {
-      out [format "%-5s %-2s %-8s  no path" $check $corner $clock]
-      continue
-    }
-    out [format "%-5s %-2s %-8s  worst %8.1f ps  total %10.1f ps  failing endpoints %d" $check $corner $clock [get_property [lindex $worst 0] slack] $total $failing]
+    out [slack_line $kind $corner $clock 0]
   }
 }
 

@@ -72,26 +72,11 @@ out [format "placed cells %d, utilization %.2f%% (cells, taps and SRAMs over the
   [expr {100.0 * $area * $dbu * $dbu / [$core dx] / [$core dy]}]]
 
 # slack per clock
-# pathend objects last only until the next search, so each list is read before the next one is made
+source $::env(FLOW_DIR)/slack_line.tcl
 foreach corner $corners {
   foreach kind {max min} {
     foreach clock {core_clk cfg_clk} {
-      set check [expr {$kind eq "max" ? "setup" : "hold"}]
-      set total 0.0
-      set failing 0
-      foreach path_end [find_timing_paths -path_delay $kind -corner $corner -to [get_clocks $clock] -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-        set total [expr {$total + [get_property $path_end slack]}]
-        incr failing
-      }
-      set worst [find_timing_paths -path_delay $kind -corner $corner -to [get_clocks $clock] -group_path_count 1 -endpoint_path_count 1 -slack_max 1e6]
-      if {![llength $worst]} {
-        out [format "%-5s %-2s %-8s  no path" $check $corner $clock]
-        continue
-      }
-      set path_end [lindex $worst 0]
-      out [format "%-5s %-2s %-8s  worst %8.1f ps  total %10.1f ps  failing endpoints %-5d  %s -> %s" $check $corner $clock \
-        [get_property $path_end slack] $total $failing [get_full_name [get_property $path_end startpoint]] \
-        [get_full_name [get_property $path_end endpoint]]]
+      out [slack_line $kind $corner $clock 1]
     }
   }
 }

@@ -58,11 +58,13 @@ set block [ord::get_db_block]
 
 # hold buffers by name
 # repair_timing -hold names its buffers hold<N> after the tree, after global route and in the eco alike, so the
-# name does not tell the three repairs apart. The eco's hold round names its delay cells eco_hold_delay_<N>.
+# name does not tell the three repairs apart. The eco names the delay cells that it puts ahead of its repair
+# eco_delay_<N>, and the eco's hold round names its delay cells eco_hold_delay_<N>.
 # Note that the repair's own count (RSZ-0032) falls short of the cells that it adds, 1,282 against 6,107 after
 # the tree of run final-7.
 set patterns {
   hold<N> {^hold[0-9]+$}
+  eco_delay_<N> {^eco_delay_[0-9]+$}
   eco_hold_delay_<N> {^eco_hold_delay_[0-9]+$}
 }
 set hold [dict create]
