@@ -13,3 +13,5 @@ export ECO_HOLD_ROUTE_REPAIRS = 2
 # the specification's clock-pin slew at TT, which the round holds with this margin on its own extraction
 export ECO_CLOCK_PIN_SLEW = 60
 export ECO_CLOCK_PIN_SLEW_MARGIN = 1
+# a clock pin still over it after its driver's swap gets a clock buffer of this cell, midway from that driver
+export ECO_CLOCK_PIN_BUFFER = BUFx4f_ASAP7_75t_L

@@ -51,6 +51,20 @@ proc slew_at {pin corner} {
   return [expr {max($rise, $fall)}]
 }
 set limit [expr {$::env(ECO_CLOCK_PIN_SLEW) - $::env(ECO_CLOCK_PIN_SLEW_MARGIN)}]
+# register clock pins over the limit at TC, and the worst slew of any
+proc clock_pins_over {limit} {
+  set over {}
+  set worst 0.0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![llength [get_property $pin clocks]]} continue
+    set slew [slew_at $pin TC]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $limit} {
+      lappend over $pin
+    }
+  }
+  return [list $worst $over]
+}
 set drivers [dict create]
 set worst 0.0
 foreach pin [get_pins -hierarchical */CLK] {
@@ -81,16 +95,15 @@ foreach {name inst} $drivers {
   incr swapped
   puts "eco_hold: $name from $master to $faster"
 }
+# a clock pin still over the limit after the swaps lies far along its leaf net: in the clean run of commit 90d4b84,
+# u_gather.word[220] sat 82 um east of its leaf driver and read 65.0 ps at TT, 63.4 ps after the swap. Each such pin
+# gets a clock buffer of its own, midway along the way from the leaf driver, after the cells are recorded below, so
+# that the leaf net and the new net are routed again.
+set far_pins {}
 if {$swapped} {
-  set worst 0.0
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {![llength [get_property $pin clocks]]} continue
-    set worst [expr {max($worst, [slew_at $pin TC])}]
-  }
-  puts [format "eco_hold: worst clock-pin slew at TC %.3f ps after %d flavour swaps" $worst $swapped]
-  if {$worst > $limit} {
-    error "eco_hold: a clock pin is still over [format %.1f $limit] ps at TC"
-  }
+  lassign [clock_pins_over $limit] worst far_pins
+  puts [format "eco_hold: worst clock-pin slew at TC %.3f ps after %d flavour swaps, %d clock pins still over %.1f ps" \
+    $worst $swapped [llength $far_pins] $limit]
   # a master swapped under the estimator leaves it inconsistent (EST-0104 in repair_design), so the
   # parasitics are loaded again
   load_parasitics
@@ -102,7 +115,7 @@ if {$swapped} {
 set slew [sta::max_slew_violation_count]
 puts "eco_hold: $slew pins over a slew limit"
 
-if {$hold >= $::env(ECO_HOLD_ROUND_MARGIN) && !$slew} {
+if {$hold >= $::env(ECO_HOLD_ROUND_MARGIN) && !$slew && ![llength $far_pins]} {
   if {$swapped} {
     filler_placement $::env(FILL_CELLS)
     check_placement
@@ -127,6 +140,46 @@ source $::env(FLOW_DIR)/grt_layers.tcl
 global_route -start_incremental
 if {$slew} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+}
+
+# clock buffers for the clock pins still over the limit, each at the midpoint between the centre of its leaf driver
+# and that of its register, then legalized with the other new cells
+set dbu [$block getDbUnitsPerMicron]
+set clock_buffers 0
+foreach pin $far_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set driver NULL
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    error "eco_hold: no driver on the clock net of [get_full_name $pin]"
+  }
+  set from [$driver getBBox]
+  set to [[$iterm getInst] getBBox]
+  set x [expr {([$from xMin] + [$from xMax] + [$to xMin] + [$to xMax]) / 4.0 / $dbu}]
+  set y [expr {([$from yMin] + [$from yMax] + [$to yMin] + [$to yMax]) / 4.0 / $dbu}]
+  insert_buffer -buffer_cell $::env(ECO_CLOCK_PIN_BUFFER) -net [get_full_name [get_nets -of_objects $pin]] \
+    -load_pins [list $pin] -location [list $x $y] -buffer_name eco_clock_buffer_$clock_buffers \
+    -net_name eco_clock_net_$clock_buffers
+  # insert_buffer appends a number to the names that it is given, so the new net is read from the pin
+  set new_net [$iterm getNet]
+  if {$new_net eq "NULL" || [$new_net getName] eq [$net getName]} {
+    error "eco_hold: insert_buffer left [get_full_name $pin] on its leaf net"
+  }
+  $new_net setSigType CLOCK
+  puts [format "eco_hold: %s from %s by a clock buffer at (%.2f, %.2f) um" [get_full_name $pin] [$driver getName] $x $y]
+  incr clock_buffers
+}
+if {$clock_buffers} {
+  lassign [clock_pins_over $limit] worst over
+  puts [format "eco_hold: worst clock-pin slew at TC %.3f ps on estimates after %d clock buffers" $worst $clock_buffers]
+  if {[llength $over]} {
+    error "eco_hold: [llength $over] clock pins still over [format %.1f $limit] ps at TC, the first [get_full_name [lindex $over 0]]"
+  }
 }
 
 # hold endpoints under the margin get a delay cell ahead of their pin. repair_timing -hold on the eco result of
@@ -220,3 +273,8 @@ foreach corner $::env(ECO_CORNERS) {
   read_spef -corner $corner $spef
 }
 hold_slack "after"
+lassign [clock_pins_over $limit] worst over
+puts [format "eco_hold: after worst clock-pin slew at TC %.3f ps, %d clock pins over %.1f ps" $worst [llength $over] $limit]
+if {[llength $over]} {
+  error "eco_hold: [llength $over] clock pins over [format %.1f $limit] ps at TC on the round's extraction"
+}
