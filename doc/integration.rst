@@ -76,27 +76,27 @@ the two pins at the top therefore adds directly to those paths.
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Registers
-     - Insertion delay at SS
-     - Insertion delay at FF
-     - Skew at FF
-   * - ``core_clk``
-     - 13,448
-     - 211.3 to 480.9 ps
-     - 202.9 to 272.6 ps, mean 250.5 ps
-     - 69.7 ps
-   * - ``cfg_clk``
-     - 75
-     - 379.2 to 439.7 ps
-     - 227.8 to 229.7 ps, mean 228.9 ps
-     - 1.9 ps
+   * - Clock, pins
+     - Corner
+     - Insertion delay, range and mean
+     - Spread between registers
+   * - ``core_clk``, 13,448 registers
+     - SS / TT / FF
+     - 318.0 to 436.7 ps, mean 395.5 ps / 247.8 to 330.3 ps, mean 305.6 ps / 208.8 to 278.4 ps, mean 256.4 ps
+     - 118.7 / 82.5 / 69.6 ps
+   * - ``core_clk``, 8 SRAMs
+     - SS / TT / FF
+     - 216.4 to 259.3 ps / 171.2 to 201.5 ps / 145.8 to 169.8 ps
+     - (lead their registers by design)
+   * - ``cfg_clk``, 75 registers
+     - SS / TT / FF
+     - 406.1 to 408.0 ps, mean 407.2 ps / 294.9 to 296.7 ps, mean 296.0 ps / 229.0 to 230.9 ps, mean 230.1 ps
+     - 1.8 / 1.8 / 1.9 ps
 
-The SS figures come from the design figures of ``make signoff`` (report_clock_latency over every clock pin, the
-SRAMs' included, with the derates of the ``func`` constraints). The FF figures come from the stage report at FF in ``func``
-on the final layout of run ``final-6``, whose tree and clock wires ``final-7`` rebuilt unchanged, and cover the registers alone, midway between their early and late arrival, and the
-skew at FF is the spread of that range. The SS range includes the SRAM clock pins, which lead their registers by
-design, so it gives no register skew at SS. No figure at TT is given.
+``scripts/clock_insertion.tcl`` gave these figures on the final database and SPEF of run ``final-7``, one corner a
+session, with the ``func`` constraints and their derates. Each pin's insertion delay is midway between its early and
+its late arrival, as the port budgets count it, and the spread is the range over the registers of a clock. It is a
+report, not a check; it stops on a missing input or an unknown corner.
 
 Port timing
 -----------

@@ -75,17 +75,16 @@ Closed:
 
 Open:
 - `make signoff` has not passed as a whole from an empty build folder on one commit, and release 1.0 waits for that
-  run. The stages now in main (tree and hold margin of `195415f`, eco of `2127052`) have not run together. By the
-  stage times of `final-7`, `tree-3` and `final-8` a clean run takes about 5 hours 30 minutes on 14 threads: tree
-  about 10 minutes (43 before), global route about 30 (46 before), detailed route 82, eco 77 to 111, hold round
-  about 50 (its route passes over the whole die), final, views and sign-off about 45. That leaves little time to
-  record within a session.
-- An incremental eco, which would replace that full route, met DRT-1231 (a pin without access point) in the router's
-  third pass, as in `final-3`, and with two passes it left 41 violations on its own nets (`final-8`). The eco in main
-  keeps its full route and now puts delay cells at the endpoints under 10 ps ahead of its repair: on the detailed
-  route of `final-7` it ended with hold +8.7 ps at FF and one endpoint under 10 ps, in place of six (`final-8`). The
-  hold round after it stopped with two violations on its own nets after its two router passes (a short on M4 beside
-  an SRAM's write data), so the round's short route can fail in a clean run too.
+  run. Run `final-9` (commit `90d4b84`, 14 threads) rebuilt synthesis through the eco from an empty build folder in
+  2 hours 23 minutes, against about 4 hours 42 minutes before (tree 6 minutes, global route 18, detailed route 44,
+  eco 63), and stopped in the hold round: one register clock pin, 82 um from its clock leaf, read 65.0 ps at TT
+  against the limit of 60. Commit `dfa781d` gives such a pin a clock buffer of its own (41.7 ps on estimates), but
+  the round's route then met DRT-1231 at its first call and left 18 violations on its own nets, and a later
+  `detailed_route` call in the same session only repeated the earlier markers. Final, views and sign-off did not run
+  ([final-9](runs/final-9.rst)). The round's route must be made reliable before the clean run.
+- An incremental eco, which would replace the eco's full route, met DRT-1231 (a pin without access point) in the
+  router's third pass, as in `final-3`, and with two passes it left 41 violations on its own nets (`final-8`). The
+  hold round meets the same error at the scan-enable pins of untouched registers (`final-8`, `final-9`).
 - The router reports about 670 metal spacing markers on M1 and M2 under the clock tree's non-default rule when it
   routes incrementally over a finished route (432 after the eco), and none at the end of a full route. They lie at
   the pins of the gated trees' root nets, at 18 to 34 nm against the rule's 36 nm, and at least the default spacing,
@@ -95,12 +94,15 @@ Open:
   later job.
 - One control mutant survives, the reset of the op port's `head_valid`. The register drains into R1 during any reset
   of the minimum width of four cycles, so no legal test can tell it apart.
-- flow/eco_hold.tcl repeats parts of flow/eco.tcl. A shared version was written with the incremental eco of
-  `final-8` and has not routed to the end, so it is not in main.
+- The eco and its hold round share flow/eco_common.tcl (cell records, delay cells, legalization, the route with its
+  DRT-1231 retries); the eco's part through its full route gave the same cells and nets as before (3,064 new cells,
+  23,088 nets on the detailed route of `final-7`). Their last steps (antennas, fill, database, extraction) are
+  still written twice, and so are the port lists of the two own-check testbenches.
 - The locked planned size `cells` (100,000) differs from the specification's planned 106,000 placed cells; sign-off's
   size check counts 85,596 cells against 1.5 times it and passes.
 - The hand-off views, their check and the integration notes' figures are those of `final-7`. The integration notes
-  give no clock insertion at TT and no register skew at SS.
+  now give the clock insertion and the spread between registers at SS, TT and FF (scripts/clock_insertion.tcl, one
+  corner a session).
 
 ## Build and test
 
