@@ -214,39 +214,21 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # detailed route: a pin left without access (DRT-1231) sends the wires of every net of its cell's
 # neighbourhood, clock nets aside, and the route runs again, up to ECO_ACCESS_RETRIES times. The route stops after
-# ECO_HOLD_ROUTE_PASSES passes. A violation left on a net that the round routed sends the wires of every signal net
-# in it, and the route runs again, up to ECO_HOLD_ROUTE_REPAIRS times; after that the round fails. The round of run
-# final-8 left a short on M4 between a new buffer's net and an SRAM write-data net after its two passes.
+# ECO_HOLD_ROUTE_PASSES passes, and the round fails if a violation that is left touches a net that it routed.
+# A later router call in the same session reports the markers of the calls before it again and did not clear
+# violations on nets released for it (run final-9), so the violations are left to the passes of one call.
 set drc_report $::env(REPORTS_DIR)/5_5_eco_hold_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter $::env(ECO_HOLD_ROUTE_PASSES) -verbose 1]
 set reach [expr {round($::env(ECO_NEIGHBOUR_UM) * [$block getDbUnitsPerMicron])}]
-for {set repair 0} {1} {incr repair} {
-  lassign [eco_route eco_hold $block $route_args $::env(REPORTS_DIR)/5_5_eco_hold_route_$repair \
-    $::env(ECO_ACCESS_RETRIES) $reach 1] routed released
-  if {!$routed} {
-    error "eco_hold: the route met DRT-1231 on every one of [expr {$::env(ECO_ACCESS_RETRIES) + 1}] attempts"
-  }
-  set nets [dict merge $nets $released]
-  set own [route_violations $drc_report $nets]
-  if {![llength $own]} break
-  if {$repair >= $::env(ECO_HOLD_ROUTE_REPAIRS)} {
-    error "eco_hold: [llength $own] routing violations on nets that the round routed after $repair repairs,\
-      the first [lindex $own 0] ($drc_report)"
-  }
-  set again 0
-  foreach name [route_violation_nets $drc_report $nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "eco_hold: no net $name, named in $drc_report"
-    }
-    if {[$net isSpecial] || ([$net getSigType] eq "CLOCK" && ![dict exists $nets $name])} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr again
-    }
-    dict set nets $name $net
-  }
-  puts "eco_hold: [llength $own] violations on its nets ([join $own {, }]); $again nets lose their wires, repair [expr {$repair + 1}]"
+lassign [eco_route eco_hold $block $route_args $::env(REPORTS_DIR)/5_5_eco_hold_route $::env(ECO_ACCESS_RETRIES) \
+  $reach 1] routed released
+if {!$routed} {
+  error "eco_hold: the route met DRT-1231 on every one of [expr {$::env(ECO_ACCESS_RETRIES) + 1}] attempts"
+}
+set nets [dict merge $nets $released]
+set own [route_violations $drc_report $nets]
+if {[llength $own]} {
+  error "eco_hold: [llength $own] routing violations on nets that the round routed, the first [lindex $own 0] ($drc_report)"
 }
 if {[check_antennas]} {
   repair_antennas

@@ -59,22 +59,3 @@ proc route_violations {report routed} {
     [llength $own] of them on the [dict size $routed] nets routed again"
   return $own
 }
-
-# every net named in a violation on a routed net, the routed net itself and the others, once each
-proc route_violation_nets {report routed} {
-  set names [dict create]
-  foreach violation [read_route_violations $report] {
-    lassign $violation type nets
-    set touched 0
-    foreach net $nets {
-      if {[dict exists $routed $net]} {
-        set touched 1
-      }
-    }
-    if {!$touched} continue
-    foreach net $nets {
-      dict set names $net 1
-    }
-  }
-  return [dict keys $names]
-}

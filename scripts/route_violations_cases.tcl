@@ -1,6 +1,5 @@
 # the eco hold round's reading of the router's report, on the reports in tests/cases: violations elsewhere pass,
-# one on a routed net is returned with the nets that it names, and an unread line or a violation without its
-# source line stops the reading
+# one on a routed net is returned, and an unread line or a violation without its source line stops the reading
 source [file join [file dirname [info script]] .. flow route_violations.tcl]
 set cases [file join [file dirname [info script]] .. tests cases]
 set routed [dict create net7860 1 net10000 1]
@@ -20,15 +19,6 @@ if {$own ne [list "Short on net7860"]} {
   incr failed
 } else {
   puts "route violations case own_net: found as intended"
-}
-
-# the nets whose wires the round sends again: the routed net and the other net of its violation
-set again [route_violation_nets $cases/route_violations_own_net.rpt $routed]
-if {[lsort $again] ne [lsort [list net7860 _067196_]]} {
-  puts "route violations case own_net nets: FAIL, returned {$again}"
-  incr failed
-} else {
-  puts "route violations case own_net nets: both nets found as intended"
 }
 
 if {![catch {route_violations $cases/route_violations_no_source.rpt $routed} message]} {
