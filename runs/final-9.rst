@@ -6,8 +6,8 @@ empty build folder outside the checkout, as the clean run and the release run of
 through the eco in 2 hours 23 minutes and stopped in the hold round. The round was mended (commit ``dfa781d``), the
 clone was brought to that commit, and ``make signoff`` with the same arguments ran again in the same build folder;
 ``make`` kept the stages through the eco, whose stage hashes both commits give alike, and ran the round again. The
-round's route then left violations on its own nets, and the run was stopped. Final, views and sign-off did not run,
-so this run gives no sign-off and no release.
+round's route then left violations on its own nets, and the run was stopped. Final, views and sign-off did not run
+in these two invocations, so they give no sign-off and no release.
 
 Stages
 ------
@@ -109,9 +109,25 @@ listed twice, with the same 18 on the round's nets at the same places. A later c
 session thus reports the markers of the calls before it again and did not clear those on the released nets. The run
 was stopped during the repair's second call.
 
-An experiment runs the round once more on a copy of the same eco result, on commit ``dfa781d`` with four more passes
-in its route (``ECO_HOLD_ROUTE_PASSES=5``) and no repair (``ECO_HOLD_ROUTE_REPAIRS=0``), 14 threads. It had not
-ended when this record was written.
+The round then ran once more on a copy of the same eco result, on commit ``dfa781d`` with four more passes in its
+route (``ECO_HOLD_ROUTE_PASSES=5``) and no repair (``ECO_HOLD_ROUTE_REPAIRS=0``), 14 threads, in 39 minutes. It met
+the same DRT-1231 and released the same 74 nets; its second call then went on to the router's later passes:
+
+.. code-block:: text
+
+   violations by pass: 583, 431, 421, 6, 0 (the router stopped after pass 4 with none left)
+   eco_hold: 0 routing violations left (), 0 of them on the 80 nets routed again
+   eco_hold: after setup 35.7 ps, hold 11.0 ps, 0 hold endpoints failing, 0 slew violations
+   eco_hold: after WC setup 35.7 ps, hold 15.8 ps
+   eco_hold: after BC setup 231.4 ps, hold 11.0 ps
+   eco_hold: after TC setup 165.7 ps, hold 21.4 ps
+   eco_hold: after worst clock-pin slew at TC 41.700 ps, 0 clock pins over 59.0 ps
+
+The 418 metal spacing markers on clock nets, which every earlier round had left after its two passes, went in pass 3,
+where the router changes its rip-up settings. The violations that the round's earlier routes reported on clock nets
+are thus fixable by the router's later passes, and none was left. Commit ``b94f371`` makes this the round's route (one
+call of up to six passes, no repair by later calls). Its result is the round's own timing on its own extraction, not
+a sign-off.
 
 What this run shows
 -------------------
@@ -119,7 +135,9 @@ What this run shows
 - The stages through the eco rebuild from an empty build folder in 2 hours 23 minutes on 14 threads, against
   about 4 hours 42 minutes for the same stages in ``final-7``; the eco's result has setup +35.1 ps and one endpoint
   under 10 ps less at FF than before.
-- The hold round's short route is not yet reliable: a DRT-1231 at its first call sends neighbour nets back to the
-  router, and every later call in the same session neither clears nor repairs the violations left. A round that
-  routes each call in a session of its own, or routes all its nets in one call with enough passes, is the next
-  step; the clean run and release 1.0 wait for it.
+- The hold round's route of two passes was not reliable: a DRT-1231 at its first call sends neighbour nets back to
+  the router, and a later call in the same session neither clears nor repairs the violations left. One call that
+  runs to the router's later passes ended clean, spacing markers on clock nets included.
+- A third invocation of ``make signoff`` on commit ``b94f371`` in the same build folder runs the round of that commit
+  and the final stage, views and sign-off; it is recorded apart when it ends. The clean run on one commit and
+  release 1.0 wait for the next session.

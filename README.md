@@ -78,17 +78,19 @@ Open:
   run. Run `final-9` (commit `90d4b84`, 14 threads) rebuilt synthesis through the eco from an empty build folder in
   2 hours 23 minutes, against about 4 hours 42 minutes before (tree 6 minutes, global route 18, detailed route 44,
   eco 63), and stopped in the hold round: one register clock pin, 82 um from its clock leaf, read 65.0 ps at TT
-  against the limit of 60. Commit `dfa781d` gives such a pin a clock buffer of its own (41.7 ps on estimates), but
-  the round's route then met DRT-1231 at its first call and left 18 violations on its own nets, and a later
-  `detailed_route` call in the same session only repeated the earlier markers. Final, views and sign-off did not run
-  ([final-9](runs/final-9.rst)). The round's route must be made reliable before the clean run.
+  against the limit of 60. Commit `dfa781d` gives such a pin a clock buffer of its own, but the round's route of two
+  passes then met DRT-1231 and left 18 violations on its own nets, which a later router call in the same session did
+  not clear. The round of commit `b94f371` routes in one call of up to six passes: on the same eco result it ended
+  with no violation at all, the spacing markers on clock nets included, hold +11.0 ps at FF and the clock pin at
+  41.7 ps on its own extraction ([final-9](runs/final-9.rst)). Final, views and sign-off have not run on it.
 - An incremental eco, which would replace the eco's full route, met DRT-1231 (a pin without access point) in the
   router's third pass, as in `final-3`, and with two passes it left 41 violations on its own nets (`final-8`). The
   hold round meets the same error at the scan-enable pins of untouched registers (`final-8`, `final-9`).
-- The router reports about 670 metal spacing markers on M1 and M2 under the clock tree's non-default rule when it
-  routes incrementally over a finished route (432 after the eco), and none at the end of a full route. They lie at
-  the pins of the gated trees' root nets, at 18 to 34 nm against the rule's 36 nm, and at least the default spacing,
-  so sign-off's DRC passes and extraction holds their coupling. Crosstalk on them is not in the sign-off timing.
+- The layout of record (`final-7`) keeps 432 metal spacing markers on M1 and M2 under the clock tree's non-default
+  rule, which its hold round reported after its two router passes: at the pins of the gated trees' root nets, at 18
+  to 34 nm against the rule's 36 nm, and at least the default spacing, so sign-off's DRC passes and extraction holds
+  their coupling; crosstalk on them is not in the sign-off timing. The router's pass 3 clears them (`final-9`), so
+  the round of `b94f371` leaves none; a layout with that round is not signed off yet.
 - 13,010 hold buffers in the layout: 7,798 on shift paths, 2,146 on functional paths and 2,625 on both, and 7,531
   of the 9,043 scan links with hold buffers cross clock leaves (`final-7`). Ordering the chains by clock leaf is a
   later job.
