@@ -2,7 +2,7 @@ Zinnia-VRF integration notes
 ============================
 
 ``zinnia_vrf`` is delivered as a flat hard macro. Every view below comes from ``make views`` on the final layout and
-is written to ``build/views/``. Figures in this document are those of run ``final-7``, the signed-off layout, unless
+is written to ``build/views/``. Figures in this document are those of run ``final-9``, the signed-off layout, unless
 another run is named.
 
 Views
@@ -34,7 +34,7 @@ Views
      - ``write_sdc``, as OpenSTA resolved them on the routed clock tree with the SPEF read first
 
 ``make views-check`` reads the views back in OpenROAD, OpenSTA, Yosys and KLayout. It passed all 38 of its checks on
-the views of ``final-7``.
+the views of ``final-9``, and each of its five bad cases failed its own check.
 
 Placement
 ---------
@@ -82,18 +82,18 @@ the two pins at the top therefore adds directly to those paths.
      - Spread between registers
    * - ``core_clk``, 13,448 registers
      - SS / TT / FF
-     - 318.0 to 436.7 ps, mean 395.5 ps / 247.8 to 330.3 ps, mean 305.6 ps / 208.8 to 278.4 ps, mean 256.4 ps
-     - 118.7 / 82.5 / 69.6 ps
+     - 318.4 to 438.4 ps, mean 395.9 ps / 248.0 to 333.0 ps, mean 304.5 ps / 208.8 to 275.6 ps, mean 254.7 ps
+     - 120.0 / 85.0 / 66.8 ps
    * - ``core_clk``, 8 SRAMs
      - SS / TT / FF
-     - 216.4 to 259.3 ps / 171.2 to 201.5 ps / 145.8 to 169.8 ps
+     - 216.5 to 260.8 ps / 176.1 to 201.8 ps / 152.2 to 169.5 ps
      - (lead their registers by design)
    * - ``cfg_clk``, 75 registers
      - SS / TT / FF
-     - 406.1 to 408.0 ps, mean 407.2 ps / 294.9 to 296.7 ps, mean 296.0 ps / 229.0 to 230.9 ps, mean 230.1 ps
-     - 1.8 / 1.8 / 1.9 ps
+     - 403.0 to 404.2 ps, mean 403.6 ps / 292.9 to 294.1 ps, mean 293.5 ps / 227.6 to 229.0 ps, mean 228.3 ps
+     - 1.2 / 1.2 / 1.4 ps
 
-``scripts/clock_insertion.tcl`` gave these figures on the final database and SPEF of run ``final-7``, one corner a
+``scripts/clock_insertion.tcl`` gave these figures on the final database and SPEF of run ``final-9``, one corner a
 session, with the ``func`` constraints and their derates. Each pin's insertion delay is midway between its early and
 its late arrival, as the port budgets count it, and the spread is the range over the registers of a clock. It is a
 report, not a check; it stops on a missing input or an unknown corner.
@@ -132,7 +132,8 @@ block's side of these paths, clock insertion included.
 
 ``sym_tready``, ``axil_bready`` and ``axil_rready`` drive the load enable of their output register directly, so the
 top must not register them on the way in. Inputs are modelled as driven by ``BUFx2_ASAP7_75t_R`` and outputs
-loaded with 10 fF. The latest clock-to-output arc is 655.0 ps in the SS model and 418.0 ps in the FF model.
+loaded with 10 fF. The latest clock-to-output arc is 658.1 ps in the SS model and 417.4 ps in the FF model (``make views-check``,
+run ``final-9``).
 
 Hold margin
 -----------
@@ -148,14 +149,14 @@ than with the block alone.
      - Worst hold, ``func`` and ``shift``
      - Path
    * - SS
-     - +15.1 ps
-     - SRAM read data ``rd_out[182]`` of bank 1 of tile 0 to its hold register
+     - +15.8 ps
+     - SRAM read data ``rd_out[134]`` of the even bank of tile 1 to the engine's sample register
    * - TT
-     - +18.8 ps
-     - ``u_issue.r1_offsets[49]`` to a map register's scan input
+     - +21.4 ps
+     - input ``op_data[43]`` to the op port's skid register
    * - FF
-     - +10.6 ps
-     - ``u_symbol_out.sym_tdata[114]`` to a result register's scan input in tile 3
+     - +11.0 ps
+     - ``u_symbol_out.sym_tdata[126]`` to a result register's scan input in tile 3
 
 Derates
 -------
@@ -291,12 +292,12 @@ under a top of its own.
 Power
 -----
 
-The supply pins are ``VDD`` and ``VSS``, twelve M9 straps each. The block draws 87.16 mW at TT on the bench's
+The supply pins are ``VDD`` and ``VSS``, twelve M9 straps each. The block draws 87.10 mW at TT on the bench's
 sustained workload, 51.97 mW of it in the SRAMs by their typical Liberty. The drop analysis takes each SRAM at the
 power that Zinnia-VRF specification, section Power grid and layers, gives. With ideal supplies on the twelve straps
-of each rail, the block's own static drop is 1.48% on ``VDD`` (10.4 mV) and 1.35% on ``VSS`` (9.4 mV).
-The specification's limit of 3% a rail is shared between the levels, so the top's grid has 1.52% on ``VDD`` and
-1.65% on ``VSS`` to the block's pins.
+of each rail, the block's own static drop is 1.46% on ``VDD`` (10.2 mV) and 1.34% on ``VSS`` (9.4 mV).
+The specification's limit of 3% a rail is shared between the levels, so the top's grid has 1.54% on ``VDD`` and
+1.66% on ``VSS`` to the block's pins.
 
 Resets
 ------

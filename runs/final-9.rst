@@ -1,13 +1,17 @@
-Run final-9: rebuild from an empty build folder, stopped in the hold round
-=========================================================================
+Run final-9: rebuild from an empty build folder, hold round mended twice, signed off
+===================================================================================
 
 ``make signoff NUM_CORES=14 SIGNOFF_ARGS="--record --release"`` ran in a fresh clone of commit ``90d4b84`` with an
 empty build folder outside the checkout, as the clean run and the release run of release 1.0. It built synthesis
 through the eco in 2 hours 23 minutes and stopped in the hold round. The round was mended (commit ``dfa781d``), the
 clone was brought to that commit, and ``make signoff`` with the same arguments ran again in the same build folder;
 ``make`` kept the stages through the eco, whose stage hashes both commits give alike, and ran the round again. The
-round's route then left violations on its own nets, and the run was stopped. Final, views and sign-off did not run
-in these two invocations, so they give no sign-off and no release.
+round's route then left violations on its own nets, and the run was stopped. The round was mended again (commit
+``b94f371``: one router call of up to six passes), and a third ``make signoff`` in the same build folder ran the round,
+the final stage, the views, the own checks and the views check. Its sign-off step stopped at once, since ``signoff``
+takes ``--record`` and ``--release`` only in runs of their own, and ``signoff run signoff/zinnia_vrf.toml --record``
+then ran on the same build: ``SIGNOFF PASS``. The layout is signed off; it is not one uninterrupted ``make signoff``
+on one commit, so it is not the clean run, and no release was made.
 
 Stages
 ------
@@ -138,6 +142,128 @@ What this run shows
 - The hold round's route of two passes was not reliable: a DRT-1231 at its first call sends neighbour nets back to
   the router, and a later call in the same session neither clears nor repairs the violations left. One call that
   runs to the router's later passes ended clean, spacing markers on clock nets included.
-- A third invocation of ``make signoff`` on commit ``b94f371`` in the same build folder runs the round of that commit
-  and the final stage, views and sign-off; it is recorded apart when it ends. The clean run on one commit and
-  release 1.0 wait for the next session.
+- With both mends the whole flow ran to ``SIGNOFF PASS`` (below). A clean run on one commit should take about 4 hours
+  30 minutes on 14 threads: 2 hours 23 minutes through the eco, 42 minutes for the round, and final, views, own
+  checks, views check and sign-off in about 25 minutes plus the 17 minutes of ``signoff run``.
+
+Third invocation: hold round, final, views, sign-off
+----------------------------------------------------
+
+``make signoff NUM_CORES=14 SIGNOFF_ARGS="--record --release"`` on commit ``b94f371``, started at 04:17:27 UTC in the
+same build folder, kept the stamps through the eco and ran:
+
+.. code-block:: text
+
+   eco_hold: DRT-1231; 74 nets around g_tile\[0\].u_tile.u_engine.result\[81\]$_SDFF_PP1_ lose their wires, attempt 1
+   violations by pass: 583, 431, 421, 6, 0
+   eco_hold: 0 routing violations left (), 0 of them on the 80 nets routed again
+   eco_hold: after setup 35.7 ps, hold 11.0 ps, 0 hold endpoints failing, 0 slew violations
+   eco_hold: after worst clock-pin slew at TC 41.700 ps, 0 clock pins over 59.0 ps
+   stamps: eco_hold.217a3a1c223d260b (04:59:49), final.6ffee118390ba847 (05:03:07), views.e5e83203feef8d61
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+   xstate_sim: PASS 48 cycles, no unknown control output          (RTL and final netlist)
+   scan_shift: PASS 16 chains
+   CHECK slvt_share PASS 4.69% of 105718 cells, limit 32%
+   CHECK start_utilization PASS 56.03% in 2_floorplan.odb, target 56.0 +- 0.5 points
+   CHECK placed_cells PASS 105718 placed cells against the planned 106000 (-0.3%, limit 10%) and the requirements' estimate of about 50000
+   views check layout: 7 passed, 0 failed      views check timing: 12 passed, 0 failed
+   views check func: 8 passed, 0 failed        views check shift: 6 passed, 0 failed       views check gds: 5 passed, 0 failed
+   views check cases: 5 of 5 failed as intended
+
+The round took 42 minutes and gave the figures of the trial above, and ``make signoff`` exited 2 for its sign-off
+step. ``signoff run signoff/zinnia_vrf.toml --record`` then ran alone on the build, from 05:10 to 05:27 UTC:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 213 s
+   PASS  clocks       16 of 16 items passed, 600 s
+   figures: bench_correlations_per_cycle=64 synth_cells=90664 die_area_um2=46089 core_area_um2=44226 cell_area_um2=13954
+            wire_length_um=8.1068e+05 power_mw=87.097 period_ns=1 setup_slack_ns=0.035739 hold_slack_ns=0.011008
+   SIGNOFF PASS zinnia_vrf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+runs/signoff.csv holds the figures that this run recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``final-7``
+     - ``final-9``
+   * - Setup at SS / TT / FF, ``func``
+     - +18.1 / +167.1 / +231.9 ps
+     - +35.7 / +165.4 / +231.7 ps
+   * - Hold at SS / TT / FF, ``func`` and ``shift``
+     - +15.1 / +18.8 / +10.6 ps
+     - +15.8 / +21.4 / +11.0 ps
+   * - Setup in ``shift`` at SS / TT / FF
+     - +5.416 / +5.581 / +5.672 ns
+     - +5.422 / +5.585 / +5.676 ns
+   * - Worst hold path at FF
+     - ``u_symbol_out.sym_tdata[114]`` to ``g_tile[3].u_tile.u_engine.result[234]`` (SI)
+     - ``u_symbol_out.sym_tdata[126]`` to ``g_tile[3].u_tile.u_engine.result[103]`` (SI)
+   * - Slew, capacitance
+     - 0 pins over, worst 295.1 ps at FF
+     - 0 pins over, worst 312.6 ps at FF
+   * - Clock-pin slew at TT; port registers at SS / TT / FF
+     - 58.5 ps; 45.5 / 34.7 / 29.6 ps
+     - 41.7 ps; 47.0 / 33.7 / 28.1 ps
+   * - Static drop VDD / VSS, power at TT
+     - 1.48% / 1.35%, 87.16 mW
+     - 1.46% / 1.34%, 87.10 mW
+   * - DRC
+     - 0 beyond a stock block's, 99 of 494 windows, 46,521 stock-rule markers
+     - 0 beyond a stock block's, 99 of 494 windows, 46,280 stock-rule markers
+   * - Routing, LVS
+     - clean, 0 opens in 107,679 signal nets, 810,820 um
+     - clean, 0 opens in 107,390 signal nets, 810,678 um
+   * - Spacing markers on clock nets reported by the hold round's route
+     - 432
+     - 0
+   * - Placed cells
+     - 106,007
+     - 105,718
+
+Hold buffers
+------------
+
+scripts/hold_buffers.tcl on ``6_final.odb`` and ``6_final.spef``:
+
+.. code-block:: text
+
+   hold_buffers: 12723 hold buffers by name (hold<N> 12609, eco_delay_<N> 112, eco_hold_delay_<N> 2), 0 delay cells under other names
+   hold_buffers: shift                 7752 buffers in  7562 chains,  7562 endpoints
+   hold_buffers: functional            1955 buffers in  1884 chains,  2036 endpoints
+   hold_buffers: shift and functional  2554 buffers in  1481 chains,  3757 endpoints
+   hold_buffers: port input             462 buffers in   384 chains, 14475 endpoints
+   hold_buffers: 13507 scan links from a QN to an SI, 16 chain heads from ports
+   hold_buffers: links with hold buffers     9043,  1513 on the same clock leaf,  7530 across leaves
+   hold_buffers: links without hold buffers  4464,  3091 on the same clock leaf,  1373 across leaves
+   hold_buffers: skew BC (FF) with hold buffers    mean  +1.0 ps, min -29.0, p50  +0.1, p90  +8.1, p99 +23.8, max +41.8
+   hold_buffers: skew BC (FF) without hold buffers mean  -2.1 ps, min -43.4, p50  -0.1, p90  +0.6, p99  +2.4, max +14.9
+
+Clock insertion
+---------------
+
+scripts/clock_insertion.tcl on ``6_final.odb`` and the views' SPEF, one corner a session, ``func`` constraints:
+
+.. code-block:: text
+
+   clock_insertion: SS core_clk register pins 13448, insertion 318.4 to 438.4 ps, mean 395.9 ps, spread 120.0 ps
+   clock_insertion: SS core_clk sram pins 8, insertion 216.5 to 260.8 ps, mean 230.3 ps, spread 44.3 ps
+   clock_insertion: SS cfg_clk register pins 75, insertion 403.0 to 404.2 ps, mean 403.6 ps, spread 1.2 ps
+   clock_insertion: TT core_clk register pins 13448, insertion 248.0 to 333.0 ps, mean 304.5 ps, spread 85.0 ps
+   clock_insertion: TT core_clk sram pins 8, insertion 176.1 to 201.8 ps, mean 183.9 ps, spread 25.7 ps
+   clock_insertion: TT cfg_clk register pins 75, insertion 292.9 to 294.1 ps, mean 293.5 ps, spread 1.2 ps
+   clock_insertion: FF core_clk register pins 13448, insertion 208.8 to 275.6 ps, mean 254.7 ps, spread 66.8 ps
+   clock_insertion: FF core_clk sram pins 8, insertion 152.2 to 169.5 ps, mean 158.3 ps, spread 17.3 ps
+   clock_insertion: FF cfg_clk register pins 75, insertion 227.6 to 229.0 ps, mean 228.3 ps, spread 1.4 ps
+
+Layout
+------
+
+.. image:: final-9.png
+   :alt: Floorplan of run final-9
+
+The picture shows the floorplan of the final layout, drawn by scripts/layout_picture.py from its DEF, with the eight
+SRAMs, their orientation and pin edge (red), the four tile channels, the west and east columns, the middle band and
+every placed cell other than fill, decap and tap cells.
