@@ -324,7 +324,8 @@ checks-cases: scan-shift
 
 # the whole sign-off of the final layout, then the own checks on it, where the placed cells are held within
 # 10% of the specification's planned count. Every step runs, and the target fails if any failed.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv. signoff takes --record and --release only in runs of their own, so
+# the release bars run apart: signoff run signoff/zinnia_vrf.toml --release
 .PHONY: signoff
 signoff: final views
 	status=0; \

@@ -121,7 +121,9 @@ The stages are `make synth`, `make floorplan`, `make place`, `make cts`, `make g
 `make views` writes the hand-off views (LEF, SPEF, both SDCs, SS and FF Liberty in one session a corner, GDS and
 netlist), again only when the final layout, flow/views.tcl or a mode's constraints change. `make views-check` reads
 them back. `make signoff` runs the whole sign-off and the own checks on the final layout, and builds the views once for
-the views check and its bad cases.
+the views check and its bad cases. `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv; the release bars run
+apart with `signoff run signoff/zinnia_vrf.toml --release`, since `signoff` takes the two flags only in runs of
+their own.
 
 Required tools, as installed on the build machine: `signoff` (the project's sign-off command, where only its
 `SIGNOFF PASS` counts as signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), OpenSTA
