@@ -183,6 +183,15 @@ step. ``signoff run signoff/zinnia_vrf.toml --record`` then ran alone on the bui
 
 runs/signoff.csv holds the figures that this run recorded.
 
+``signoff run signoff/zinnia_vrf.toml --release --out build/signoff/release`` then ran on the same build, from 05:28
+to 05:39 UTC, and compared its figures with that record:
+
+.. code-block:: text
+
+   SIGNOFF PASS zinnia_vrf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars pass on this layout. It is still not released, since the build spans three commits.
+
 .. list-table::
    :header-rows: 1
 
