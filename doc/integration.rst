@@ -175,10 +175,10 @@ since in OpenSTA the uncertainty set on a pin replaces that of its clock. The to
 it reads::
 
    set_timing_derate -late -cell_delay 1.07 [get_lib_cells zinnia_vrf_ss/zinnia_vrf]
-   set_timing_derate -early -cell_delay 0.75 [get_lib_cells zinnia_vrf_ss/zinnia_vrf]
+   set_timing_derate -early -cell_delay 0.76 [get_lib_cells zinnia_vrf_ss/zinnia_vrf]
 
-   set_timing_derate -late -cell_delay 1.07 [get_lib_cells zinnia_vrf_ff/zinnia_vrf]
-   set_timing_derate -early -cell_delay 0.77 [get_lib_cells zinnia_vrf_ff/zinnia_vrf]
+   set_timing_derate -late -cell_delay 1.08 [get_lib_cells zinnia_vrf_ff/zinnia_vrf]
+   set_timing_derate -early -cell_delay 0.78 [get_lib_cells zinnia_vrf_ff/zinnia_vrf]
 
 .. list-table::
    :header-rows: 1
@@ -190,14 +190,14 @@ it reads::
      - Added hold uncertainty at FF
    * - ``core_clk``
      - 35 ps
-     - 40 ps
-     - 21 ps
-     - 33 ps
-   * - ``cfg_clk``
-     - 42 ps
-     - 32 ps
+     - 37 ps
      - 23 ps
-     - 18 ps
+     - 30 ps
+   * - ``cfg_clk``
+     - 41 ps
+     - 31 ps
+     - 23 ps
+     - 17 ps
 
 For example, a top with 30 ps of setup uncertainty on ``core_clk`` writes
 ``set_clock_uncertainty -setup 65 [get_pins <instance>/core_clk]`` when it reads the SS model.
@@ -206,21 +206,21 @@ Each value covers every port of the block. The factors are the extreme ratios of
 derates to the model, rounded outwards to 0.01, and the uncertainties are the largest shortfall of the model against
 the same flat timing over the inputs of each clock, rounded up to 1 ps.
 
-The late factor is above 5% because the models run up to 9.3 ps faster than the block timed flat without derates.
+The late factor is above 5% because the models run up to 9.7 ps faster than the block timed flat without derates.
 About 3 ps of this comes from the ideal edge at ``core_clk``, where the hand-off constraints drive the clock port
 through ``BUFx2_ASAP7_75t_R``. The rest is on the upper ``sym_tdata`` bits and ``sym_tvalid``, whose port nets carry
 up to 31 ps of wire delay. The models give these nets as a pin capacitance, which loses part of that delay. The
 early factor is set by ``op_ready`` and ``smp_tready``, whose earliest paths in the block timed flat without derates
-are up to 126 ps shorter at SS than their single arc. Even on an output of one register, such as ``sym_tdata[0]``,
+are up to 115 ps shorter at SS than their single arc. Even on an output of one register, such as ``sym_tdata[0]``,
 the flat early analysis reads 5% below the arc. The hold uncertainty on ``core_clk`` is set by ``sym_tready``, whose
-hold arc is already 17 to 19 ps short of the block timed flat without derates.
+hold arc is already 15 to 17 ps short of the block timed flat without derates.
 
 No path runs between a port and an SRAM at either corner, so no arc of the models contains an SRAM delay and the
 top needs no SRAM derate. SRAM paths are timed only inside the block, and every figure through an SRAM is an
 estimate.
 
-The table gives one output and one input of run ``final-7``, the layout of the hold round to 10 ps, on the views of
-commit ``b2c3e65``. Each figure counts from the clock at the block's clock port, after the port driver of the
+The table gives one output and one input of run ``final-9``, the signed-off layout, on its views (commit
+``b94f371``). Each figure counts from the clock at the block's clock port, after the port driver of the
 hand-off constraints, so it includes the clock insertion inside the block as the models' arcs do. Setup and hold
 are the requirements at the input pin against the clock edge at ``core_clk``, without the block's clock
 uncertainty. The model agrees with the block timed flat without derates to within 3.5 ps on the late, setup and
@@ -237,52 +237,52 @@ hold figures, and so holds none of the block's derates.
      - Model with the top derate
    * - Clock to ``sym_tdata[0]``, late
      - SS
-     - 527.2 ps
-     - 502.1 ps
-     - 498.6 ps
-     - 533.5 ps
+     - 526.2 ps
+     - 501.2 ps
+     - 497.7 ps
+     - 532.6 ps
    * - Clock to ``sym_tdata[0]``, early
      - SS
-     - 445.0 ps
-     - 468.5 ps
-     - 493.7 ps
-     - 370.3 ps
+     - 444.6 ps
+     - 468.0 ps
+     - 492.8 ps
+     - 374.5 ps
    * - Setup at ``op_data[0]``
      - SS
-     - -166.3 ps
-     - -190.3 ps
-     - -189.0 ps
-     - -154.0 ps
+     - -162.9 ps
+     - -187.0 ps
+     - -185.8 ps
+     - -150.8 ps
    * - Hold at ``op_data[0]``
      - SS
-     - 297.8 ps
-     - 275.4 ps
-     - 275.2 ps
-     - 315.2 ps
+     - 298.5 ps
+     - 276.1 ps
+     - 275.9 ps
+     - 312.9 ps
    * - Clock to ``sym_tdata[0]``, late
      - FF
-     - 325.1 ps
-     - 309.6 ps
-     - 311.3 ps
-     - 333.0 ps
+     - 321.6 ps
+     - 306.2 ps
+     - 307.9 ps
+     - 332.5 ps
    * - Clock to ``sym_tdata[0]``, early
      - FF
-     - 280.2 ps
-     - 294.9 ps
-     - 311.0 ps
-     - 239.5 ps
+     - 277.3 ps
+     - 291.9 ps
+     - 307.7 ps
+     - 240.0 ps
    * - Setup at ``op_data[0]``
      - FF
-     - -118.8 ps
-     - -132.9 ps
-     - -135.7 ps
-     - -114.7 ps
+     - -116.4 ps
+     - -130.5 ps
+     - -133.4 ps
+     - -110.4 ps
    * - Hold at ``op_data[0]``
      - FF
-     - 191.2 ps
-     - 177.4 ps
-     - 180.4 ps
-     - 213.4 ps
+     - 191.1 ps
+     - 177.3 ps
+     - 180.3 ps
+     - 210.3 ps
 
 ``scripts/model_derate.tcl`` generated the table and the values above from the views, run as
 ``sta -no_init -exit scripts/model_derate.tcl`` with ``DERATE_VIEWS`` and ``DERATE_WORK`` set. It times each corner

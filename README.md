@@ -101,9 +101,10 @@ Open:
   still written twice, and so are the port lists of the two own-check testbenches.
 - The locked planned size `cells` (100,000) differs from the specification's planned 106,000 placed cells; sign-off's
   size check counts 85,596 cells against 1.5 times it and passes.
-- The integration notes' model derates and the boundary paths timed flat and through the model are those of the
-  views of `final-7`; scripts/model_derate.tcl has not run on the views of `final-9`. Their other figures, the clock
-  insertion and register spread at SS, TT and FF among them (scripts/clock_insertion.tcl), are those of `final-9`.
+- The integration notes' figures are those of `final-9`: the model derates and boundary paths
+  (scripts/model_derate.tcl on its views: late 1.07 / 1.08 and early 0.76 / 0.78 at SS / FF) and the clock insertion
+  and register spread at SS, TT and FF (scripts/clock_insertion.tcl); the scan chain lengths are those of `final-7`.
+  These are the figures of a build that spans three commits, not of a release.
 
 ## Build and test
 
