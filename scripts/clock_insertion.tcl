@@ -7,19 +7,8 @@
 # clock latency can take another's delays.
 
 set project [file normalize [file join [file dirname [info script]] ..]]
-proc fail {text} {
-  puts "clock_insertion: FAIL $text"
-  exit 1
-}
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  if {$default eq ""} {
-    fail "$name is not set"
-  }
-  return $default
-}
+set report_name clock_insertion
+source $project/scripts/report_setting.tcl
 
 # inputs
 set design [setting CLOCK_DB]

@@ -2,19 +2,8 @@
 # HOLD_BUFFERS_SPEF (its extraction) in the environment, and optionally HOLD_BUFFERS_SDC, WC_LIB_FILES and BC_LIB_FILES
 
 set project [file normalize [file join [file dirname [info script]] ..]]
-proc fail {text} {
-  puts "hold_buffers: FAIL $text"
-  exit 1
-}
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  if {$default eq ""} {
-    fail "$name is not set"
-  }
-  return $default
-}
+set report_name hold_buffers
+source $project/scripts/report_setting.tcl
 
 # inputs
 set design [setting HOLD_BUFFERS_DB]

@@ -3,19 +3,8 @@
 
 set design zinnia_vrf
 set script [file normalize [info script]]
-proc fail {text} {
-  puts "model_derate: FAIL $text"
-  exit 1
-}
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  if {$default eq ""} {
-    fail "$name is not set"
-  }
-  return $default
-}
+set report_name model_derate
+source [file join [file dirname $script] report_setting.tcl]
 proc need_file {path} {
   if {![file readable $path] || [file size $path] == 0} {
     fail "$path is missing or empty"

@@ -225,7 +225,7 @@ set shifted [dict create]
 if {[catch {exec [info nameofexecutable] $project/scripts/cell_models.tcl $work/cells.v $netlist > $work/cells.log 2>@1}]} {
   problem "no cell models, see $work/cells.log"
 } elseif {[catch {exec iverilog -g2012 -P scan_shift_tb.CYCLES=$cycles -P scan_shift_tb.PATTERN=$pattern_length -s scan_shift_tb -o $work/scan_shift.vvp \
-    $project/scripts/scan_shift_tb.sv $project/scripts/xstate_sim_sram.v $work/cells.v $netlist > $work/compile.log 2>@1}]} {
+    $project/scripts/scan_shift_tb.sv $project/scripts/idle_dut.sv $project/scripts/xstate_sim_sram.v $work/cells.v $netlist > $work/compile.log 2>@1}]} {
   problem "compile error, see $work/compile.log"
 } else {
   set status [catch {exec timeout 900 vvp -n $work/scan_shift.vvp > $work/sim.log 2>@1}]

@@ -12,58 +12,15 @@ module scan_shift_tb;
   logic [15:0] scan_in = '0;
   wire  [15:0] scan_out;
 
-  wire         op_ready;
-  wire         smp_tready;
-  wire         sym_tvalid;
-  wire [255:0] sym_tdata;
-  wire         sym_tlast;
-  wire [2:0]   sym_tid;
-  wire         axil_awready;
-  wire         axil_wready;
-  wire         axil_bvalid;
-  wire [1:0]   axil_bresp;
-  wire         axil_arready;
-  wire         axil_rvalid;
-  wire [31:0]  axil_rdata;
-  wire [1:0]   axil_rresp;
-
-  // both clocks at the shift period, functional inputs idle
-  zinnia_vrf dut (
-    .core_clk     (clk),
-    .core_rst_n   (1'b1),
-    .cfg_clk      (clk),
-    .cfg_rst_n    (1'b1),
-    .op_valid     (1'b0),
-    .op_ready     (op_ready),
-    .op_data      (64'd0),
-    .smp_tvalid   (1'b0),
-    .smp_tready   (smp_tready),
-    .smp_tdata    (256'd0),
-    .sym_tvalid   (sym_tvalid),
-    .sym_tready   (1'b0),
-    .sym_tdata    (sym_tdata),
-    .sym_tlast    (sym_tlast),
-    .sym_tid      (sym_tid),
-    .axil_awvalid (1'b0),
-    .axil_awready (axil_awready),
-    .axil_awaddr  (12'd0),
-    .axil_wvalid  (1'b0),
-    .axil_wready  (axil_wready),
-    .axil_wdata   (32'd0),
-    .axil_wstrb   (4'd0),
-    .axil_bvalid  (axil_bvalid),
-    .axil_bready  (1'b0),
-    .axil_bresp   (axil_bresp),
-    .axil_arvalid (1'b0),
-    .axil_arready (axil_arready),
-    .axil_araddr  (12'd0),
-    .axil_rvalid  (axil_rvalid),
-    .axil_rready  (1'b0),
-    .axil_rdata   (axil_rdata),
-    .axil_rresp   (axil_rresp),
-    .scan_en      (1'b1),
-    .scan_in      (scan_in),
-    .scan_out     (scan_out)
+  // both clocks at the shift period, functional inputs idle, sinks not ready
+  idle_dut #(.SINKS_READY(1'b0)) dut (
+    .core_clk   (clk),
+    .core_rst_n (1'b1),
+    .cfg_clk    (clk),
+    .cfg_rst_n  (1'b1),
+    .scan_en    (1'b1),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
   );
 
   always #5 clk = ~clk;

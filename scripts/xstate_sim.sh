@@ -45,7 +45,7 @@ fi
 tclsh "$project"/scripts/cell_models.tcl "$work"/cells.v "${sources[@]}" > "$work"/cells.log 2>&1 \
   || fail "no cell models, see $work/cells.log"
 iverilog -g2012 -o "$work"/xstate.vvp -s xstate_sim_tb \
-  "$project"/scripts/xstate_sim_tb.sv "$project"/scripts/xstate_sim_sram.v "$work"/cells.v "${sources[@]}" \
+  "$project"/scripts/xstate_sim_tb.sv "$project"/scripts/idle_dut.sv "$project"/scripts/xstate_sim_sram.v "$work"/cells.v "${sources[@]}" \
   > "$work"/compile.log 2>&1 || fail "compile error, see $work/compile.log"
 
 # simulate
