@@ -161,31 +161,6 @@ if {!$routed} {
   puts "eco: every signal net is routed again but $kept clock nets"
   detailed_route {*}$route_args
 }
-if {[check_antennas]} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-filler_placement $::env(FILL_CELLS)
-check_placement
-source $::env(FLOW_DIR)/global_connect.tcl
-
-# result
-# the database is written ahead of the extraction, which drops the router's patches
-# the eco result stands in for the flow's fill step, which only copies the database while USE_FILL is 0
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco_out.spef
-write_spef $spef
-foreach corner $::env(ECO_CORNERS) {
-  read_spef -corner $corner $spef
-}
-read_sdc $::env(FLOW_SDC_FILE)
-set_propagated_clock [all_clocks]
-foreach corner $::env(ECO_CORNERS) {
-  read_spef -corner $corner $spef
-}
+# result: antennas, fill, the database and its own extraction
+eco_finish eco $route_args $::env(RESULTS_DIR)/5_4_eco_out.spef
 eco_slack "after the eco"

@@ -1,6 +1,7 @@
 # procedures of the eco (flow/eco.tcl) and of its hold round (flow/eco_hold.tcl): the cells before a repair, delay
-# cells at hold endpoints, legalization that moves only new and resized cells, and the detailed route that
-# releases the wires around a pin left without access (DRT-1231) and runs again
+# cells at hold endpoints, legalization that moves only new and resized cells, the detailed route that releases
+# the wires around a pin left without access (DRT-1231) and runs again, and the end of a round: antennas, fill,
+# the database and its own extraction
 
 # a cell's master, location and orientation
 proc eco_cell_state {inst} {
@@ -126,4 +127,34 @@ proc eco_route {label block route_args stem retries reach keep_clock} {
     puts "$label: $message; [dict size $around] nets around $inst_name lose their wires, attempt [expr {$attempt + 1}]"
   }
   return [list 0 $released]
+}
+
+# the end of a round: antennas (repaired, then routed again with route_args), fill, supply connections, the
+# database, and its own extraction to the SPEF file spef, read at every corner of ECO_CORNERS under the flow's SDC.
+# label names the antenna report. The database is written ahead of the extraction, which drops the router's
+# patches; it stands in for the flow's fill step, which only copies the database while USE_FILL is 0. read_sdc
+# evaluates the SDC at the global level, as it does outside a procedure.
+proc eco_finish {label route_args spef} {
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/${label}_antennas.log
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  source $::env(FLOW_DIR)/global_connect.tcl
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(ECO_CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  read_sdc $::env(FLOW_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  # the SDC's port loads are timed wrongly until the SPEF is read again
+  foreach corner $::env(ECO_CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }

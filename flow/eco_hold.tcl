@@ -230,30 +230,8 @@ set own [route_violations $drc_report $nets]
 if {[llength $own]} {
   error "eco_hold: [llength $own] routing violations on nets that the round routed, the first [lindex $own 0] ($drc_report)"
 }
-if {[check_antennas]} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_hold_antennas.log
-filler_placement $::env(FILL_CELLS)
-check_placement
-source $::env(FLOW_DIR)/global_connect.tcl
-
 # result, then its own extraction and timing
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_5_eco_hold_out.spef
-write_spef $spef
-foreach corner $::env(ECO_CORNERS) {
-  read_spef -corner $corner $spef
-}
-read_sdc $::env(FLOW_SDC_FILE)
-set_propagated_clock [all_clocks]
-foreach corner $::env(ECO_CORNERS) {
-  read_spef -corner $corner $spef
-}
+eco_finish eco_hold $route_args $::env(RESULTS_DIR)/5_5_eco_hold_out.spef
 hold_slack "after"
 lassign [clock_pins_over $limit] worst over
 puts [format "eco_hold: after worst clock-pin slew at TC %.3f ps, %d clock pins over %.1f ps" $worst [llength $over] $limit]
