@@ -102,7 +102,7 @@ $(RESULTS)/final.$(final_hash).stamp: | $(RESULTS)/eco_hold.$(eco_hold_hash).sta
 # of its own, because a second corner in the same session takes the first one's clock-to-output.
 VIEWS := $(PROJECT)/build/views
 VIEWS_RUN = $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/views.tcl VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_OUT=$(VIEWS)
-views_hash := $(call hash,$(PROJECT)/flow/views.tcl $(addprefix $(PROJECT)/constraints/,zinnia_vrf_func.sdc zinnia_vrf_shift.sdc),$(final_hash))
+views_hash := $(call hash,$(PROJECT)/flow/views.tcl $(PROJECT)/flow/sdc_without.tcl $(addprefix $(PROJECT)/constraints/,zinnia_vrf_func.sdc zinnia_vrf_shift.sdc),$(final_hash))
 
 .PHONY: views
 views: $(RESULTS)/views.$(views_hash).stamp

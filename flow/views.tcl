@@ -84,17 +84,8 @@ if {$corner eq ""} {
 # model constraints
 # write_timing_model counts the clock port's driver into every arc, so the functional constraints are read
 # without their set_driving_cell lines. The port delays, loads and derates are set aside by the tool itself.
-set sdc_file [open $::env(CONSTRAINTS_DIR)/${design}_func.sdc]
-set kept {}
-set dropped 0
-foreach line [split [read $sdc_file] \n] {
-  if {[regexp {^\s*set_driving_cell\s} $line]} {
-    incr dropped
-  } else {
-    lappend kept $line
-  }
-}
-close $sdc_file
+source $::env(FLOW_DIR)/sdc_without.tcl
+lassign [sdc_without $::env(CONSTRAINTS_DIR)/${design}_func.sdc set_driving_cell] kept dropped
 if {!$dropped} {
   error "views: no set_driving_cell line found in ${design}_func.sdc"
 }

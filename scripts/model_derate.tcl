@@ -5,6 +5,7 @@ set design zinnia_vrf
 set script [file normalize [info script]]
 set report_name model_derate
 source [file join [file dirname $script] report_setting.tcl]
+source [file join [file dirname $script] .. flow sdc_without.tcl]
 proc need_file {path} {
   if {![file readable $path] || [file size $path] == 0} {
     fail "$path is missing or empty"
@@ -270,17 +271,7 @@ if {$part in {flat nominal}} {
   }
 
   if {$part eq "nominal"} {
-    set file [open $sdc]
-    set kept {}
-    set dropped 0
-    foreach line [split [read $file] \n] {
-      if {[regexp {^\s*set_timing_derate\s} $line]} {
-        incr dropped
-      } else {
-        lappend kept $line
-      }
-    }
-    close $file
+    lassign [sdc_without $sdc set_timing_derate] kept dropped
     if {!$dropped} {
       fail "no set_timing_derate line in $sdc"
     }
