@@ -6,7 +6,7 @@ Each row gives a fault shown by a failing case, the fix now in the specification
 Rows R1 to R4 come from a second review of the plan.
 Bench runs are the ``+test`` runs of tb/zvrf_tb.sv that design.json lists. Quoted text is a message or report line of the test named.
 Make targets are those of the Makefile, and sign-off checks are named as ``signoff help checks`` lists them.
-Sign-off results on the final layout are those of run ``final-7`` (its hold round to 10 ps) unless a row names another.
+Sign-off results on the final layout are those of run ``final-10`` (commit ``b47ccb5``) unless a row names another.
 
 .. list-table::
    :header-rows: 1
@@ -81,12 +81,12 @@ Sign-off results on the final layout are those of run ``final-7`` (its hold roun
      - An SRAM clock lead of 60 ps set at SS shrinks to about 33 ps at FF and leaves no hold margin at the SRAM inputs.
      - moderate
      - The lead is at least 60 ps at FF, about 110 ps at SS.
-     - Line "SRAM clock lead" of ``make cts-report`` and ``make final-report`` (flow/report_stage.tcl), which has no bound. Hold at FF is judged by sign-off check ``slack`` (hold, fast corner, modes ``func`` and ``shift``) on the final layout. On run ``final-6``, whose tree ``final-7`` rebuilt unchanged, the stage report gives a lead of 90.1 ps at FF (142.0 ps at SS) for the even bank of tile 0, and a report at FF alone gives 70.1 to 90.2 ps for all eight banks. Hold at FF passes (+10.6 ps, on a scan path).
+     - Line "SRAM clock lead" of ``make cts-report`` and ``make final-report`` (flow/report_stage.tcl), which has no bound. Hold at FF is judged by sign-off check ``slack`` (hold, fast corner, modes ``func`` and ``shift``) on the final layout. On run ``final-10``, ``make final-report`` gives leads of 70.1 to 86.8 ps at FF for all eight banks (116.4 to 161.6 ps at SS). Hold at FF passes (+11.0 ps).
    * - DR14
      - The cell estimate of the plan, about 55,000 placed cells at eight lanes, leaves out hold buffers for shift, the clock tree and repair cells.
      - minor
      - The planned size counts the synthesized cells and the cells that each stage of the flow adds (the specification, section Planned size), and the placed cells of the final layout are held to it.
-     - ``make design-figures`` (scripts/design_figures.tcl) prints "FIGURE placed_cells" and "FIGURE placed_cell_ratio" against the specification's planned count, and each stage report has a line "placed cells". ``make signoff`` runs it on the final layout with ``CELL_TOLERANCE_PCT=10``, so "CHECK placed_cells" fails unless the placed cells are within the specification's tolerance of the planned count. ``make checks-cases`` runs it with the planned count at the requirements' 50,000, where it must fail. The requirements' figure of about 50,000 stays a listed miss (``placed_cells`` in signoff/pending).
+     - ``make design-figures`` (scripts/design_figures.tcl) prints "FIGURE placed_cells" and "FIGURE placed_cell_ratio" against the specification's planned count, and each stage report has a line "placed cells". ``make signoff`` runs it on the final layout with ``CELL_TOLERANCE_PCT=10``, so "CHECK placed_cells" fails unless the placed cells are within the specification's tolerance of the planned count. ``make checks-cases`` runs it with the planned count at the requirements' 50,000, where it must fail. On run ``final-10``, "CHECK placed_cells" passes at 105,718 placed cells (-0.3% of the planned 106,000), and signoff/pending is empty. The requirements' estimate of about 50,000 is not met, which the release notes list.
    * - R1
      - An op with a wait flag on itself is accepted, because ``op_ready`` is a flop, and then waits in the op port for the half. It reaches its accumulator long after 7 cycles with no stall.
      - serious

@@ -2,8 +2,8 @@ Zinnia-VRF integration notes
 ============================
 
 ``zinnia_vrf`` is delivered as a flat hard macro. Every view below comes from ``make views`` on the final layout and
-is written to ``build/views/``. Figures in this document are those of run ``final-9``, the signed-off layout, unless
-another run is named.
+is written to ``build/views/``. Figures in this document are those of run ``final-10``, the signed-off layout of
+commit ``b47ccb5``, unless another run is named.
 
 Views
 -----
@@ -34,7 +34,7 @@ Views
      - ``write_sdc``, as OpenSTA resolved them on the routed clock tree with the SPEF read first
 
 ``make views-check`` reads the views back in OpenROAD, OpenSTA, Yosys and KLayout. It passed all 38 of its checks on
-the views of ``final-9``, and each of its five bad cases failed its own check.
+the views of ``final-10``, and each of its five bad cases failed its own check.
 
 Placement
 ---------
@@ -93,7 +93,7 @@ the two pins at the top therefore adds directly to those paths.
      - 403.0 to 404.2 ps, mean 403.6 ps / 292.9 to 294.1 ps, mean 293.5 ps / 227.6 to 229.0 ps, mean 228.3 ps
      - 1.2 / 1.2 / 1.4 ps
 
-``scripts/clock_insertion.tcl`` gave these figures on the final database and SPEF of run ``final-9``, one corner a
+``scripts/clock_insertion.tcl`` gave these figures on the final database and SPEF of run ``final-10``, one corner a
 session, with the ``func`` constraints and their derates. Each pin's insertion delay is midway between its early and
 its late arrival, as the port budgets count it, and the spread is the range over the registers of a clock. It is a
 report, not a check; it stops on a missing input or an unknown corner.
@@ -219,8 +219,8 @@ No path runs between a port and an SRAM at either corner, so no arc of the model
 top needs no SRAM derate. SRAM paths are timed only inside the block, and every figure through an SRAM is an
 estimate.
 
-The table gives one output and one input of run ``final-9``, the signed-off layout, on its views (commit
-``b94f371``). Each figure counts from the clock at the block's clock port, after the port driver of the
+The table gives one output and one input of run ``final-10``, the signed-off layout, on its views (commit
+``b47ccb5``). Each figure counts from the clock at the block's clock port, after the port driver of the
 hand-off constraints, so it includes the clock insertion inside the block as the models' arcs do. Setup and hold
 are the requirements at the input pin against the clock edge at ``core_clk``, without the block's clock
 uncertainty. The model agrees with the block timed flat without derates to within 3.5 ps on the late, setup and
@@ -347,4 +347,4 @@ The ASAP7 scan flop has an inverted output only, so a chain with an odd number o
      - 75
      - yes
 
-The chain lengths are those of the scan shift simulation of ``make signoff`` on the final netlist of run ``final-7``.
+The chain lengths are those of the scan shift simulation of ``make signoff`` on the final netlist of run ``final-10``.

@@ -254,7 +254,7 @@ stops with FLW-0902 if the derivation gives another core.
 
    * - Item
      - First synthesis, RTL of ``e1f1e3a``, area um2
-     - Frozen RTL, run ``final-7``, area um2
+     - Frozen RTL, run ``final-10``, area um2
    * - Standard cells of the synthesized netlist (LEF sizes)
      - 11,174
      - 11,190
@@ -287,7 +287,7 @@ in that channel and in the part of the middle band next to it. Banks 1 and 2, an
 Each SRAM row is placed in the middle of the core (flow/floorplan_plan.tcl), so the west and east columns beside the
 SRAM rows each take half of the width that the four SRAMs and the two tile channels leave,
 (249.696 - 4 x 33.25 - 2 x 25) / 2 = 33.348 um from the core edge to the first SRAM.
-In the floorplan of run ``final-7`` the SRAMs of both rows span x = 35.508 to 218.508 um and the core x = 2.160 to
+In the floorplan of run ``final-10`` the SRAMs of both rows span x = 35.508 to 218.508 um and the core x = 2.160 to
 251.856 um.
 
 The middle band, 177.12 - 2 x 46.8 = 83.5 um high, carries the op and code-word trunk and the sample bus from west to east,
@@ -437,7 +437,7 @@ are not counted.
      -
      - 120,059
      - 13,526
-   * - Total of the flat synthesis (run ``final-7``)
+   * - Total of the flat synthesis (run ``final-10``)
      -
      -
      - 90,664
@@ -447,7 +447,7 @@ The hierarchical total is 32% above the flat one, because logic is neither share
 kept module, and the small modules that are instantiated many times (rounding, pair sums, adders) pay this most.
 The table therefore gives the relative size of the units, and the flat figure is the one that the layout starts from.
 
-The flow then adds the cells below. The counts are those of the stage databases of run ``final-7``, counted as the
+The flow then adds the cells below. The counts are those of the stage databases of run ``final-10``, counted as the
 own size check counts placed cells (standard cells and tie cells, without taps, fillers and SRAMs).
 
 .. list-table:: Cells added by the flow
@@ -466,22 +466,22 @@ own size check counts placed cells (standard cells and tie cells, without taps, 
      - 2,458
      - 92,968
    * - Repair after the tree
-     - 6,108
-     - 99,076
+     - 7,593
+     - 100,561
    * - Repair after global route
-     - 3,853
-     - 102,929
+     - 2,204
+     - 102,765
    * - Eco
-     - 3,071
-     - 106,000
+     - 2,950
+     - 105,715
    * - Hold round to 10 ps
-     - 7
-     - 106,007
+     - 3
+     - 105,718
    * - Planned placed count
      -
      - 106,000
 
-The hold round of run ``final-7`` is the signed-off layout, with 106,007 placed cells.
+The hold round of run ``final-10`` is the signed-off layout, with 105,718 placed cells, 0.3% under the planned count.
 
 Threshold voltages
 ------------------
