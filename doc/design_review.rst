@@ -6,7 +6,7 @@ Each row gives a fault shown by a failing case, the fix now in the specification
 Rows R1 to R4 come from a second review of the plan.
 Bench runs are the ``+test`` runs of tb/zvrf_tb.sv that design.json lists. Quoted text is a message or report line of the test named.
 Make targets are those of the Makefile, and sign-off checks are named as ``signoff help checks`` lists them.
-Sign-off results on the final layout are those of run ``final-10`` (commit ``b47ccb5``) unless a row names another.
+Sign-off results on the final layout are those of run ``final-10`` (commit ``b47ccb5``) unless a row names another; the release run ``final-11`` gave the same.
 
 .. list-table::
    :header-rows: 1

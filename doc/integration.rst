@@ -3,7 +3,7 @@ Zinnia-VRF integration notes
 
 ``zinnia_vrf`` is delivered as a flat hard macro. Every view below comes from ``make views`` on the final layout and
 is written to ``build/views/``. Figures in this document are those of run ``final-10``, the signed-off layout of
-commit ``b47ccb5``, unless another run is named.
+commit ``b47ccb5``, unless another run is named. The release run of 1.0, ``final-11``, gave the same figures.
 
 Views
 -----

@@ -7,20 +7,22 @@ in eight lanes, for 64 chip correlations per cycle. The block is a flat ASAP7 ha
 scan and clock gating, with a 64-bit valid/ready op port from a DSP core, 256-bit AXI4-Stream for samples and symbols,
 and AXI4-Lite for configuration.
 
-<img src="runs/final-9.png" alt="Floorplan of run final-10" width="800">
+<img src="runs/final-9.png" alt="Floorplan of release 1.0, run final-11" width="800">
 
-Floorplan of run `final-10`, drawn by scripts/layout_picture.py from its final DEF (the picture is byte for byte that
-of run `final-9`, which it repeated). The SRAMs stand in two rows of four with their pin edges (red) toward the tile
-channels, where the engines sit. The op port, issue and map registers are in the west column, the symbol FIFO in the
-east column and the gather unit in the middle band.
+Floorplan of release 1.0 (run `final-11`), drawn by scripts/layout_picture.py from its final DEF; the picture is byte
+for byte that of runs `final-9` and `final-10`, whose layouts it repeated. The SRAMs stand in two rows of four with
+their pin edges (red) toward the tile channels, where the engines sit. The op port, issue and map registers are in the
+west column, the symbol FIFO in the east column and the gather unit in the middle band.
 
 ## Results
 
-**Signed-off run: `final-10`, `SIGNOFF PASS`**, 28 checks passed and six not applicable (signoff 1.6d): one
-uninterrupted `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` in a fresh clone of commit `b47ccb5` with an empty
-build folder, 3 h 24 min, exit 0, with every own check and the views check passing; `signoff run
-signoff/zinnia_vrf.toml --release` then passed on the same build (29 passed). `signoff/pending` is empty. Run record:
-[final-10](runs/final-10.rst). Figures through an SRAM rest on its typical-only Liberty and are estimates.
+**Release 1.0: the commit tagged `v1.0`, run `final-11`, `SIGNOFF PASS`**, 28 checks passed and six not
+applicable (signoff 1.6d): one uninterrupted `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` in a fresh clone of
+commit `15494a2` with an empty build folder, 3 h 49 min, exit 0, with every own check and the views check passing;
+`signoff run signoff/zinnia_vrf.toml --release` then passed on the same build (29 passed). `signoff/pending` is
+empty. The release commit differs from `15494a2` in documents only. Run record: [final-11](runs/final-11.rst);
+release notes: [doc/release_notes.rst](doc/release_notes.rst). Figures through an SRAM rest on its typical-only
+Liberty and are estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -45,7 +47,8 @@ signoff/zinnia_vrf.toml --release` then passed on the same build (29 passed). `s
 | Hand-off views | read by another tool | 38 of 38 checks of `make views-check`, five bad cases fail | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, six not applicable; `--release` 29 passed | met |
 
-Every figure is from run `final-10` on commit `b47ccb5`. The planned size replaces the requirements' estimate of
+Every figure is from run `final-11` on commit `15494a2`; run `final-10` on commit `b47ccb5`, before the eco's and the
+views' shared procedures, gave the same figures. The planned size replaces the requirements' estimate of
 about 50,000 placed cells, because the eight lanes that 64 chip correlations per cycle need synthesize to 90,664
 cells, and the tree and hold repair add about 15,000 (the specification, section Planned size). No other `LANES`
 value was synthesized. The history of runs is in [Runs](runs/index.rst).
@@ -61,14 +64,12 @@ Closed:
 - RTL of every unit, the Python reference model and the self-checking testbench; every bench run passes on the RTL
   and on the synthesized and final netlists.
 - Constraints for `func` and `shift`, and the flow from synthesis through GDS and the hand-off views, rebuilt in one
-  `make signoff` from an empty build folder (`final-10`), with `SIGNOFF PASS`, the own checks (four-state reset
+  `make signoff` from an empty build folder (`final-11`), with `SIGNOFF PASS`, the own checks (four-state reset
   simulation, scan shift through all 16 chains, design figures with the size check) and the views check passing.
   Each own check is seen to fail on its bad inputs in `tests/cases/`.
+- Release 1.0 (tag `v1.0`), with its release notes.
 
 Open:
-- Release 1.0 is not tagged yet. After `final-10`, the eco and its hold round took one shared procedure for their
-  last steps (commit `956ea72`) and the views stage one for its constraint filter (`5dab816`). Both change stage
-  inputs, so the release run is a new clean `make signoff` on them.
 - The requirements' estimate of about 50,000 placed cells is not met: the layout has 105,718. The locked planned
   size `cells` (100,000) differs from the specification's planned 106,000 placed cells; sign-off's size check
   counts the synthesized cells against 1.5 times it and passes.
@@ -79,17 +80,22 @@ Open:
   pins of untouched cells; the cause is not known. The hold round releases the wires around such a pin and routes
   again.
 - 12,723 hold buffers, 7,752 of them on shift paths only; 7,530 of the 9,043 scan links with hold buffers cross
-  clock leaves (`final-10`). Ordering the chains by clock leaf is a later job.
+  clock leaves (`final-11`). Ordering the chains by clock leaf is a later job.
 - Crosstalk is not in the sign-off timing, and markers of the stock rules in sign-off's DRC (46,280) are not judged.
+- `duplicates` still pairs flow/scan_stitch.tcl with scripts/check_floorplan.tcl, which trace a flop's clock to its
+  port each in its own way: the floorplan check keeps its own tracing so that it shares no code with the stage that
+  it checks. Its other pairs in flow/ and scripts/ are port lists and declarations of the same shape (the idle
+  wrapper of the own checks against the RTL), and the SRAM models of the four-state simulation and of the bench,
+  which share their ports but not their behaviour (unknown against random data outside a read).
 
 ## Build and test
 
 The test command is `bash .ci/run` (also `make test`). It runs the model self-test, the function checks through
 sign-off (lock, design, bench, coverage, mutants), the flow through placement with its constraint checks,
 `signoff run --early` on the placed database, the floorplan check and the own checks with their bad cases. It sets
-`FLOW_HOME` to the flow's default, which the cell models of the own checks need. On a new machine, from a fresh clone
-of commit `deb74ce` with every variable but PATH cleared and an empty HOME, it passed all nine steps in 1,558 s
-(synthesis and placement 905 s). CI passed on commit `06ba221` in 1,650 s.
+`FLOW_HOME` to the flow's default, which the cell models of the own checks need. From a fresh clone of commit
+`15494a2`, with every variable but PATH cleared and an empty HOME, it passed all nine steps in 1,309 s (placement
+791 s), after run `final-11`.
 
 The stages are `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`,
 `make eco-hold` and `make final`. A stage reruns only when the content of its inputs changes, and build results go to
