@@ -162,9 +162,9 @@ on ``final-10`` (its run record):
   at FF; SRAM clock pins 216.5 to 260.8 ps at SS, 152.2 to 169.5 ps at FF; ``cfg_clk`` 403.0 to 404.2 ps at SS.
 - scripts/model_derate.tcl on the views: late 1.07 / 1.08 and early 0.76 / 0.78 at SS / FF, with the same added
   clock uncertainty and the same boundary paths as in the integration notes.
-- ``make final-report`` (WC and BC in one session, 4 threads), for the SRAM clock lead, had not reached that line
-  when this record was written; the clock lines that it had printed equal ``final-10``'s. The SRAM clock leads named
-  elsewhere are ``final-10``'s (70.1 to 86.8 ps at FF).
+- ``make final-report`` (WC and BC in one session, 4 threads; 77 minutes beside nothing else): SRAM clock lead at BC
+  (FF) 78.4, 78.7, 84.6, 82.6, 71.7, 70.1, 86.8 and 84.5 ps for banks ``t0e`` to ``t3o``, 70.1 to 86.8 ps, against the
+  specification's 60 ps; 116.4 to 161.6 ps at WC (SS). Each equals ``final-10``'s.
 
 Test command
 ------------
