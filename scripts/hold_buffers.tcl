@@ -4,6 +4,7 @@
 set project [file normalize [file join [file dirname [info script]] ..]]
 set report_name hold_buffers
 source $project/scripts/report_setting.tcl
+source $project/scripts/hold_chains.tcl
 
 # inputs
 set design [setting HOLD_BUFFERS_DB]
@@ -46,43 +47,10 @@ read_db $design
 set block [ord::get_db_block]
 
 # hold buffers by name
-# repair_timing -hold names its buffers hold<N> after the tree, after global route and in the eco alike, so the
-# name does not tell the three repairs apart. The eco names the delay cells that it puts ahead of its repair
-# eco_delay_<N>, and the eco's hold round names its delay cells eco_hold_delay_<N>.
-# Note that the repair's own count (RSZ-0032) falls short of the cells that it adds, 1,282 against 6,107 after
-# the tree of run final-7.
-set patterns {
-  hold<N> {^hold[0-9]+$}
-  eco_delay_<N> {^eco_delay_[0-9]+$}
-  eco_hold_delay_<N> {^eco_hold_delay_[0-9]+$}
-}
-set hold [dict create]
-set pattern_count [dict create]
-set pattern_masters [dict create]
-set other_delay_cells 0
-foreach {label pattern} $patterns {
-  dict set pattern_count $label 0
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  set matched 0
-  foreach {label pattern} $patterns {
-    if {[regexp $pattern $name]} {
-      dict set hold $name $label
-      dict incr pattern_count $label
-      dict incr pattern_masters "$label $master"
-      set matched 1
-      break
-    }
-  }
-  if {!$matched && [string match HB* $master]} {
-    incr other_delay_cells
-  }
-}
-foreach {label count} $pattern_count {
+find_hold_buffers
+foreach {label count} $hold_pattern_count {
   set masters {}
-  foreach {key cells} $pattern_masters {
+  foreach {key cells} $hold_pattern_masters {
     if {[lindex $key 0] eq $label} {
       lappend masters "[lindex $key 1] $cells"
     }
@@ -90,133 +58,13 @@ foreach {label count} $pattern_count {
   puts [string trimright [format "name %-20s %6d cells  %s" $label $count [join $masters ", "]]]
 }
 puts "delay cells (HB) under other names: $other_delay_cells"
-if {![dict size $hold]} {
-  fail "no cell in [file tail $design] matches a hold buffer name ([join [dict keys $patterns] {, }])"
+if {![dict size $hold_buffers]} {
+  fail "no cell in [file tail $design] matches a hold buffer name ([join [dict keys $hold_patterns] {, }])"
 }
 
-# cell kinds
-# buffers and inverters are followed through, so that a chain behind a port buffer or a repair buffer counts
-set registers [dict create]
-foreach cell [all_registers -cells] {
-  dict set registers [get_property $cell ref_name] 1
-}
-set passes [dict create]
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set cell [sta::find_liberty_cell [$master getName]]
-    if {$cell ne "NULL" && $cell ne "" && ([$cell is_buffer] || [$cell is_inverter])} {
-      dict set passes [$master getName] 1
-    }
-  }
-}
-proc signal_pin {inst output} {
-  foreach iterm [$inst getITerms] {
-    if {$output ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-  fail "[$inst getName] has no [expr {$output ? "output" : "input"}] pin"
-}
-proc pin_net {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    fail "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not connected"
-  }
-  return $net
-}
-
-# the start of the path into a net, back through buffers and inverters, as {kind name hold_buffers} with kind
-# port, register or logic
-proc path_start {net} {
-  if {[dict exists $::starts [$net getName]]} {
-    return [dict get $::starts [$net getName]]
-  }
-  set start ""
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      set start [list port [$bterm getName] 0]
-    }
-  }
-  if {$start eq ""} {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[dict exists $::passes $master]} {
-        lassign [path_start [pin_net [signal_pin $inst 0]]] kind name buffers
-        set start [list $kind $name [expr {$buffers + [dict exists $::hold [$inst getName]]}]]
-      } else {
-        set kind [expr {[dict exists $::registers $master] ? "register" : "logic"}]
-        set start [list $kind [$inst getName]/[[$iterm getMTerm] getName] 0]
-      }
-    }
-  }
-  if {$start eq ""} {
-    fail "net [$net getName] has no driver"
-  }
-  dict set ::starts [$net getName] $start
-  return $start
-}
-set starts [dict create]
-
-# the loads at the ends of a net, on through buffers and inverters, as a list of {kind pin}
-proc load_kind {iterm} {
-  set master [[$iterm getInst] getMaster]
-  set pin [[$iterm getMTerm] getName]
-  if {[$master isBlock]} {
-    return "SRAM input"
-  }
-  if {[dict exists $::registers [$master getName]]} {
-    return $pin
-  }
-  return "logic input"
-}
-proc path_ends {net} {
-  if {[dict exists $::ends [$net getName]]} {
-    return [dict get $::ends [$net getName]]
-  }
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[dict exists $::passes [[$inst getMaster] getName]]} {
-      set output [signal_pin $inst 1]
-      if {[$output getNet] ne "NULL"} {
-        lappend found {*}[path_ends [$output getNet]]
-      }
-    } else {
-      lappend found [list [load_kind $iterm] [$inst getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      lappend found [list "output port" [$bterm getName]]
-    }
-  }
-  dict set ::ends [$net getName] $found
-  return $found
-}
-set ends [dict create]
-
-# chains
-# the hold buffers behind one driver pin or port form one chain, which serves the loads at the ends of its
-# buffers. A chain from an input port counts as a port chain whatever it serves.
-set chain_kind [dict create]
-set chain_buffers [dict create]
-set chain_loads [dict create]
-foreach name [dict keys $hold] {
-  set inst [$block findInst $name]
-  lassign [path_start [pin_net [signal_pin $inst 0]]] kind start
-  set loads [path_ends [pin_net [signal_pin $inst 1]]]
-  if {![llength $loads]} {
-    fail "hold buffer $name drives no load"
-  }
-  dict set chain_kind $start $kind
-  dict lappend chain_buffers $start $name
-  foreach load $loads {
-    dict set chain_loads $start [lindex $load 1] [lindex $load 0]
-  }
-}
+# chains by class
+find_cell_kinds
+find_chains
 set classes {shift functional "shift and functional" "port input"}
 set load_kinds [list SI D]
 foreach kind [lsort -unique [concat {*}[lmap {start loads} $chain_loads {dict values $loads}]]] {
@@ -230,18 +78,8 @@ foreach class $classes {
   }
   set largest($class) {0 0 ""}
 }
-dict for {start kind} $chain_kind {
+dict for {start class} $chain_class {
   set loads [dict get $chain_loads $start]
-  set kinds [lsort -unique [dict values $loads]]
-  if {$kind eq "port"} {
-    set class "port input"
-  } elseif {$kinds eq "SI"} {
-    set class shift
-  } elseif {"SI" ni $kinds} {
-    set class functional
-  } else {
-    set class "shift and functional"
-  }
   set buffers [llength [dict get $chain_buffers $start]]
   incr census($class,chains)
   incr census($class,buffers) $buffers
@@ -283,7 +121,7 @@ set heads [dict create port 0 logic 0]
 set unconnected 0
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {![dict exists $registers [[$inst getMaster] getName]]} continue
+  if {![dict exists $register_masters [[$inst getMaster] getName]]} continue
   set scan_in [$inst findITerm SI]
   if {$scan_in eq "NULL"} continue
   incr scan_flops
@@ -314,66 +152,7 @@ set_propagated_clock [all_clocks]
 foreach corner $corners {
   read_spef -corner $corner $spef
 }
-# a driver without parasitics stops the run unless its net has no load, as at the dummy loads of the tree
-# and at unused input ports
-proc load_count {name} {
-  set block [ord::get_db_block]
-  set slash [string last / $name]
-  if {$slash < 0} {
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} {
-      return -1
-    }
-    set net [$bterm getNet]
-  } else {
-    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      return -1
-    }
-    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL"} {
-      return -1
-    }
-    set net [$iterm getNet]
-  }
-  if {$net eq "NULL"} {
-    return 0
-  }
-  set loads 0
-  foreach iterm [$net getITerms] {
-    incr loads [$iterm isInputSignal]
-  }
-  foreach bterm [$net getBTerms] {
-    incr loads [expr {[$bterm getIoType] eq "OUTPUT"}]
-  }
-  return $loads
-}
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-set reported 0
-set listed 0
-set sections 0
-set unannotated {}
-set unloaded 0
-foreach line [split $annotation \n] {
-  if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count]} {
-    incr reported $count
-    incr sections
-    continue
-  }
-  set name [string trim $line]
-  if {$name eq ""} continue
-  if {!$sections} {
-    fail "unparsed line in the parasitic annotation report: $line"
-  }
-  incr listed
-  if {[load_count $name]} {
-    lappend unannotated $name
-  } else {
-    incr unloaded
-  }
-}
+lassign [unannotated_drivers] sections reported listed unloaded unannotated
 if {$sections != 2 || $listed != $reported} {
   fail "the parasitic annotation report lists $listed drivers in $sections sections against $reported counted"
 }
@@ -461,10 +240,10 @@ foreach group $groups {
 puts ""
 puts "hold_buffers: [file tail $design] with [file tail $spef], extracted parasitics at BC (FF) and WC (SS)"
 set names {}
-foreach {label count} $pattern_count {
+foreach {label count} $hold_pattern_count {
   lappend names "$label $count"
 }
-puts "hold_buffers: [dict size $hold] hold buffers by name ([join $names {, }]), $other_delay_cells delay cells under other names"
+puts "hold_buffers: [dict size $hold_buffers] hold buffers by name ([join $names {, }]), $other_delay_cells delay cells under other names"
 foreach class $classes {
   puts [format "hold_buffers: %-20s %5d buffers in %5d chains, %5d endpoints" $class $census($class,buffers) \
     $census($class,chains) $census($class,loads)]
