@@ -74,3 +74,145 @@ apart in insertion at FF (``code_s3`` to ``sample_code`` in each engine, both be
 
 In ``final-11``, 33% of the links within one leaf had a buffer, all added after global route: the eco repairs hold to
 15 ps (``ECO_HOLD_MARGIN``), above the 12 ps that such a link has unbuffered.
+
+Chains stitched again after the tree
+------------------------------------
+
+flow/scan_restitch.tcl runs inside the tree stage (flow/cts.tcl) after the tree, the ``cfg_clk`` balance and the
+SRAM clocks, and before the port-register balance and the hold repair. It walks the tree depth first from each clock
+port and takes, at each clock net, its own flops and the subtrees below it latest arrival first at BC, so that a
+link's capture flop is clocked no later than its launch flop. The core_clk flops in that order are cut into chains 0
+to 14 and the cfg_clk flops form chain 15. The chain tails drive ``scan_out`` and now join the port-register balance
+(flow/port_skew.tcl), which takes them among the port registers: 945 against 930 before.
+
+The tree stage and global route of the new order ran on the placement of the rebuild above (same stamps through
+placement), on 4 threads:
+
+.. code-block:: text
+
+   [INFO FLW-0958] restitched 13523 scan flops in 16 chains: core_clk chains 896 to 897 flops, cfg_clk 75;
+   12445 of 13507 links within one leaf; 20 buffers of old links removed
+   port_skew: core_clk WC round 0: mean 438.7 ps, 945 port registers, worst 69.3 ps, 641 early, 0 late
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Release 1.0 (rebuild)
+     - Chains by clock leaf
+   * - Links within one leaf after the tree (after the port-register balance)
+     - 4,604 of 13,507
+     - 12,146 of 13,507
+   * - Hold endpoints under the 8 ps margin of the tree's repair
+     - 8,143
+     - 3,114
+   * - Hold buffers after the tree's repair (``hold<N>``)
+     - 7,592
+     - 2,811
+   * - Time of the tree's hold repair
+     - 251 s
+     - 72 s
+   * - Hold buffers after global route
+     - 9,779
+     - 3,712
+   * - Links with a hold buffer after global route, within one leaf / across leaves
+     - 3 / 6,436
+     - 4 / 166
+   * - Time of the hold repair after global route
+     - 1,528 s (14 threads)
+     - 556 s (4 threads)
+   * - Worst setup and hold after global route, as the stage reports them
+     - +8.6 ps, +12.0 ps
+     - -0.8 ps, +11.9 ps
+
+Route and eco of the new order
+------------------------------
+
+The detailed route (``make route`` on 14 threads) took 147 minutes on this machine, about three times ``final-11``'s
+47, with violations by iteration 22,660, 2,145, 1,249, 18, 7, 5, 5 and 0, and 853,765 um of wire against 810,678 um
+in release 1.0. On the routed extraction, the hold slack of the scan links at FF was:
+
+.. code-block:: text
+
+   BC same leaf SI: 12146, min 10.8, <8 0, <10 0, <11 2, <12 12, <13 291, <14 1791, <15 3451
+   BC other leaf SI: 1361, min 7.4, <8 1, <10 9, <11 14, <12 35, <13 101, <14 148, <15 212
+   BC D pins: 13507, min -6.2, <8 317, <10 385, <11 426, <12 476, <13 533, <14 615, <15 701
+
+With the eco's margin of 15 ps, 3,451 links within one leaf would have taken a buffer, so ``ECO_HOLD_MARGIN`` was set
+to 12 ps before the eco ran (flow/eco.mk), 2 ps above the 10 ps that the integration notes promise the top. The eco
+then ran with the incremental route (``ECO_FULL_REROUTE`` 0), and the clock nets beside its cells kept their wires:
+
+.. code-block:: text
+
+   eco: routed WC setup 10.7 ps, hold 5.3 ps
+   eco: routed BC setup 213.8 ps, hold -1.0 ps
+   eco: routed TC setup 145.3 ps, hold 9.6 ps
+   eco: hold pass 0: 65 hold endpoints under 10 ps, 65 delay cells
+   eco: hold pass 1: 2 hold endpoints under 10 ps, 2 delay cells
+   eco: 190 new cells, 4 changed, 1712 nets to route again, 1328 of them beside a new or changed cell
+
+The eco of release 1.0 added 2,950 cells and routed 22,254 nets again (``final-11``). Setup after the route is
+10.7 ps at SS, where release 1.0 had 35.1 ps after its eco. After global route the worst setup path already ran
+from ``sym_tready`` into the enable of the symbol output's clock gate (-0.1 ps there against +10.0 ps for the worst
+path of release 1.0), whose clock arrives 157 ps before the port's reference register on placement parasitics. Why
+the new order costs this path about 10 ps is not found yet.
+
+Scan wire
+---------
+
+Within a leaf, this run took the flops latest clock arrival first, which puts no weight on their places. The scan
+links came to 81,900 um of Manhattan length from QN to SI in the tree stage, against 35,400 um in release 1.0, and the
+routed wire grew by 43,000 um. The committed script takes the flops of a leaf in placement order instead, each
+nearest the one before (run ``tree-4``, below), which gave 57,400 um on the same tree and left the hold endpoints
+under 8 ps at FF before repair at 1,982 against 1,947.
+
+Run tree-4: the committed order through global route
+----------------------------------------------------
+
+The tree stage and global route ran again with the committed flow/scan_restitch.tcl on the same placement, on 4
+threads, beside the eco of ``final-12``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (rebuild)
+     - ``final-12`` (by arrival within a leaf)
+     - ``tree-4`` (by placement within a leaf)
+   * - Links within one leaf after the tree
+     - 4,604
+     - 12,146
+     - 12,184
+   * - QN-to-SI length of the scan links after the tree
+     - 35,400 um
+     - 81,900 um
+     - 56,500 um
+   * - Hold endpoints under 8 ps before the tree's repair, hold buffers after it
+     - 8,143; 7,592
+     - 3,114; 2,811
+     - 3,185; 2,880
+   * - Cells after the tree's repair
+     - 100,561
+     - 95,763
+     - 95,831
+   * - Global route wire
+     - 973,179 um
+     - 1,017,838 um
+     - 987,227 um
+   * - Worst setup after the setup repair of global route
+     - +10.0 ps
+     - -0.1 ps
+     - +11.6 ps
+
+The chains have 896 flops (chains 0 to 12 even), 897 (the odd ones and 14) and 75 (chain 15, ``cfg_clk``).
+With the committed order the worst setup path after global route is again above the repair's 10 ps margin, so the
+-0.1 ps of ``final-12`` points to the longer scan wires of the arrival order rather than to the port registers.
+The hold repair of ``tree-4``'s global route had not ended when this record was written.
+
+Open
+----
+
+- The cause table on the final database of release 1.0, with its worst path equal to sign-off's +11.0 ps at FF.
+- The eco, hold round, views and sign-off of ``final-12`` were still running when this record was written; their
+  figures, the hold buffers by class in a final layout, power at TT and the rebuild time are not measured.
+- No release run of the committed flow has run.
