@@ -207,12 +207,16 @@ threads, beside the eco of ``final-12``:
 The chains have 896 flops (chains 0 to 12 even), 897 (the odd ones and 14) and 75 (chain 15, ``cfg_clk``).
 With the committed order the worst setup path after global route is again above the repair's 10 ps margin, so the
 -0.1 ps of ``final-12`` points to the longer scan wires of the arrival order rather than to the port registers.
-The hold repair of ``tree-4``'s global route had not ended when this record was written.
+The global route of ``tree-4`` did not end: the machine's memory guard stopped it at 09:54 UTC, during its hold
+repair, when the eco route of ``final-12`` beside it reached 42 GB, so its hold figures are not read.
 
 Open
 ----
 
 - The cause table on the final database of release 1.0, with its worst path equal to sign-off's +11.0 ps at FF.
-- The eco, hold round, views and sign-off of ``final-12`` were still running when this record was written; their
-  figures, the hold buffers by class in a final layout, power at TT and the rebuild time are not measured.
+- The eco of ``final-12`` met DRT-1231 in the third pass of its incremental route (928 violations left after the
+  second), at the D pin of ``g_tile[0].u_tile.u_bank_odd.element[10]``; 21 nets around that flop lost their wires
+  and the route started again. The first attempt took 85 minutes here. The eco, hold round, views and sign-off had
+  not ended when this record was written, so the hold buffers by class in a final layout, power at TT and the
+  rebuild time are not measured.
 - No release run of the committed flow has run.

@@ -260,7 +260,7 @@ Functional slack is with ``scan_en`` at 0. Area is standard-cell area without SR
      - tree stage and global route of the committed order (placement order within a leaf), on the placement of ``final-12``
      - +11.6 ps after the setup repair of global route
      - 0
-     - not read (hold repair of global route unfinished at the record)
+     - not read (global route stopped by the memory guard during its hold repair)
      - 0
      -
      - 95,831 after the tree's repair
