@@ -7,7 +7,13 @@ RESULTS := $(WORK_HOME)/results/asap7/zinnia_vrf/$(VARIANT)
 REPORTS := $(WORK_HOME)/reports/asap7/zinnia_vrf/$(VARIANT)
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 
-RTL ?= $(sort $(wildcard $(PROJECT)/rtl/*.sv))
+# the RTL of rtl/ is frozen, and the ECO's changes to it are patches in eco/, which make applies in name order to
+# a copy: build/rtl is the design's RTL for the flow, the checks and sign-off. Each call of make makes the copy
+# again when the content of rtl/ or eco/ has changed (scripts/eco_rtl.sh).
+DESIGN_RTL := $(PROJECT)/build/rtl
+eco_rtl_failed := $(shell $(PROJECT)/scripts/eco_rtl.sh $(DESIGN_RTL) || echo failed)
+$(if $(eco_rtl_failed),$(error the design's RTL could not be made in $(DESIGN_RTL)))
+RTL ?= $(sort $(wildcard $(DESIGN_RTL)/*.sv))
 CONSTRAINTS := $(addprefix $(PROJECT)/constraints/,zinnia_vrf_func.sdc zinnia_vrf_flow.sdc)
 
 # the platform overwrites DONT_USE_CELLS, so it is given on the command line. DFFHQx4 has no scan
@@ -24,7 +30,7 @@ hash = $(shell (cat $(1) && echo '$(2)') | sha256sum | cut -c1-16)
 synth_hash := $(call hash,$(RTL) $(CONSTRAINTS) $(PROJECT)/flow/config.mk $(PROJECT)/flow/synth.mk,$(SYNTH_DONT_USE) $(notdir $(RTL)))
 floorplan_hash := $(call hash,$(addprefix $(PROJECT)/flow/,floorplan.mk floorplan_size.tcl floorplan_plan.tcl pins.tcl macros.tcl scan_replace.tcl pdn.tcl layer_rc.tcl),$(synth_hash) $(PLATFORM_DONT_USE))
 place_hash := $(call hash,$(addprefix $(PROJECT)/flow/,place.mk scan_stitch.tcl global_connect.tcl),$(floorplan_hash))
-cts_hash := $(call hash,$(addprefix $(PROJECT)/flow/,cts.mk cts.tcl clear_srams.tcl clock_arrival.tcl port_skew.tcl scan_restitch.tcl),$(place_hash))
+cts_hash := $(call hash,$(addprefix $(PROJECT)/flow/,cts.mk cts.tcl clear_srams.tcl clock_arrival.tcl port_skew.tcl),$(place_hash))
 grt_hash := $(call hash,$(addprefix $(PROJECT)/flow/,route.mk grt_layers.tcl grt_repair.tcl clear_srams.tcl global_connect.tcl),$(cts_hash))
 route_hash := $(call hash,$(addprefix $(PROJECT)/flow/,route.mk route_fill.tcl),$(grt_hash))
 eco_hash := $(call hash,$(addprefix $(PROJECT)/flow/,eco.mk eco_extract.tcl eco.tcl eco_common.tcl grt_layers.tcl global_connect.tcl),$(route_hash))
@@ -275,19 +281,17 @@ stage_target.6_final := final
 CHECK_TARGET = $(or $(stage_target.$(CHECK_STAGE)),$(error CHECK_STAGE is $(CHECK_STAGE), not one of 3_place 4_cts 6_final))
 CHECK_SPEF = $(if $(filter 6_final,$(CHECK_STAGE)),$(RESULTS)/6_final.spef)
 CHECK_CASES := $(CHECKS)/cases
-# the place stage stitches the chains by location and the tree stage again by clock leaf, each with its report
-SCAN_REPORT = $(REPORTS)/$(if $(filter 3_place,$(CHECK_STAGE)),scan_chains.rpt,scan_chains_tree.rpt)
 
 .PHONY: xstate-sim xstate-sim-netlist scan-shift design-figures checks checks-cases function test
 
 xstate-sim:
-	$(PROJECT)/scripts/xstate_sim.sh -o $(CHECKS)/xstate_sim_rtl
+	$(PROJECT)/scripts/xstate_sim.sh -o $(CHECKS)/xstate_sim_rtl $(RTL)
 
 xstate-sim-netlist: $(CHECK_TARGET)
 	$(PROJECT)/scripts/xstate_sim.sh -o $(CHECKS)/xstate_sim_$(CHECK_STAGE) $(CHECK_DB)
 
 scan-shift: $(CHECK_TARGET)
-	tclsh $(PROJECT)/scripts/scan_shift.tcl -o $(CHECKS)/scan_shift -report $(SCAN_REPORT) $(CHECK_DB)
+	tclsh $(PROJECT)/scripts/scan_shift.tcl -o $(CHECKS)/scan_shift -report $(REPORTS)/scan_chains.rpt $(CHECK_DB)
 
 design-figures: $(CHECK_TARGET)
 	FIGURES_DB=$(CHECK_DB) FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb FIGURES_SPEF=$(CHECK_SPEF) \
@@ -300,7 +304,8 @@ checks-cases: scan-shift
 	tclsh $(PROJECT)/scripts/route_violations_cases.tcl
 	rm -rf $(CHECK_CASES)/xstate_sim_op_port_no_reset
 	mkdir -p $(CHECK_CASES)/xstate_sim_op_port_no_reset
-	cp -r $(PROJECT)/rtl $(CHECK_CASES)/xstate_sim_op_port_no_reset/
+	mkdir -p $(CHECK_CASES)/xstate_sim_op_port_no_reset/rtl
+	cp $(RTL) $(CHECK_CASES)/xstate_sim_op_port_no_reset/rtl/
 	patch -p1 -d $(CHECK_CASES)/xstate_sim_op_port_no_reset < $(PROJECT)/tests/cases/xstate_sim_op_port_no_reset.patch
 	! $(PROJECT)/scripts/xstate_sim.sh -o $(CHECK_CASES)/xstate_sim_op_port_no_reset/run \
 		$(CHECK_CASES)/xstate_sim_op_port_no_reset/rtl/*.sv > $(CHECK_CASES)/xstate_sim_op_port_no_reset.log 2>&1
@@ -308,7 +313,7 @@ checks-cases: scan-shift
 	grep -q "^xstate_sim: FAIL [0-9]* cycles with an unknown control output" $(CHECK_CASES)/xstate_sim_op_port_no_reset.log
 	sed -f $(PROJECT)/tests/cases/scan_shift_broken_chain.sed $(CHECKS)/scan_shift/netlist.v > $(CHECK_CASES)/scan_shift_broken_chain.v
 	! cmp -s $(CHECKS)/scan_shift/netlist.v $(CHECK_CASES)/scan_shift_broken_chain.v
-	! tclsh $(PROJECT)/scripts/scan_shift.tcl -o $(CHECK_CASES)/scan_shift_broken_chain -report $(SCAN_REPORT) \
+	! tclsh $(PROJECT)/scripts/scan_shift.tcl -o $(CHECK_CASES)/scan_shift_broken_chain -report $(REPORTS)/scan_chains.rpt \
 		$(CHECK_CASES)/scan_shift_broken_chain.v > $(CHECK_CASES)/scan_shift_broken_chain.log 2>&1
 	grep -q "^ *3 core_clk .* FAIL$$" $(CHECK_CASES)/scan_shift_broken_chain.log
 	test $$(grep -c " PASS$$" $(CHECK_CASES)/scan_shift_broken_chain.log) -eq 15

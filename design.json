@@ -1,26 +1,26 @@
 {
   "top": "zinnia_vrf",
   "files": [
-    "rtl/zinnia_vrf.sv",
-    "rtl/zvrf_bank.sv",
-    "rtl/zvrf_cfg.sv",
-    "rtl/zvrf_clock_gate.sv",
-    "rtl/zvrf_engine.sv",
-    "rtl/zvrf_gather.sv",
-    "rtl/zvrf_issue.sv",
-    "rtl/zvrf_lane.sv",
-    "rtl/zvrf_map_regs.sv",
-    "rtl/zvrf_op_port.sv",
-    "rtl/zvrf_pair_sum.sv",
-    "rtl/zvrf_prefix_adder.sv",
-    "rtl/zvrf_reset.sv",
-    "rtl/zvrf_round.sv",
-    "rtl/zvrf_sample_in.sv",
-    "rtl/zvrf_sram_64x256.sv",
-    "rtl/zvrf_stall.sv",
-    "rtl/zvrf_symbol_out.sv",
-    "rtl/zvrf_tile.sv",
-    "rtl/zvrf_writeback.sv"
+    "build/rtl/zinnia_vrf.sv",
+    "build/rtl/zvrf_bank.sv",
+    "build/rtl/zvrf_cfg.sv",
+    "build/rtl/zvrf_clock_gate.sv",
+    "build/rtl/zvrf_engine.sv",
+    "build/rtl/zvrf_gather.sv",
+    "build/rtl/zvrf_issue.sv",
+    "build/rtl/zvrf_lane.sv",
+    "build/rtl/zvrf_map_regs.sv",
+    "build/rtl/zvrf_op_port.sv",
+    "build/rtl/zvrf_pair_sum.sv",
+    "build/rtl/zvrf_prefix_adder.sv",
+    "build/rtl/zvrf_reset.sv",
+    "build/rtl/zvrf_round.sv",
+    "build/rtl/zvrf_sample_in.sv",
+    "build/rtl/zvrf_sram_64x256.sv",
+    "build/rtl/zvrf_stall.sv",
+    "build/rtl/zvrf_symbol_out.sv",
+    "build/rtl/zvrf_tile.sv",
+    "build/rtl/zvrf_writeback.sv"
   ],
   "inc": [],
   "clocks": [

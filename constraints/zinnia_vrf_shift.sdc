@@ -11,8 +11,9 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # mode
-# scan shift: every flop takes SI, the clock gates are forced open and the SRAM chip enables are held low
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to the scan-enable pins of the flops, the test enables of the clock
+# gates and the SRAM chip-enable gating are timed at the shift period, together with the shift paths (QN to SI)
+# and the capture paths that scan_en selects when it falls.
 
 # on-chip variation
 set_timing_derate -early 0.95

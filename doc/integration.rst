@@ -334,19 +334,17 @@ The ASAP7 scan flop has an inverted output only, so a chain with an odd number o
      - Clock
      - Flops each
      - Inverted
-   * - 0, 2, 4, 6, 8, 10 and 12
-     - ``core_clk``
-     - 896
-     - no
-   * - 1, 3, 5, 7, 9, 11, 13 and 14
+   * - 0 to 13
      - ``core_clk``
      - 897
      - yes
+   * - 14
+     - ``core_clk``
+     - 890
+     - no
    * - 15
      - ``cfg_clk``
      - 75
      - yes
 
-The chains are stitched after the clock tree, so that consecutive flops share a clock leaf wherever the chain allows.
-The lengths are those of the tree stage's chain report in runs ``final-12`` and ``tree-4`` (release 1.0, whose chains
-were stitched by placement alone, had chains 0 to 13 of 897 flops and chain 14 of 890).
+The chain lengths are those of the scan shift simulation of ``make signoff`` on the final netlist of run ``final-10``.

@@ -231,9 +231,8 @@ Modes and scan
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at the shift periods of the
 table above.
 Scan flops replace every flop after the floorplan, since the ASAP7 scan flop has an inverted output only and no
-asynchronous reset. There are 16 chains, each in one clock domain. They are stitched by placement after global
-placement and stitched again after the clock tree, before its hold repair, so that consecutive flops share a clock leaf
-wherever the chain allows. Their ports and lengths are given in Zinnia-VRF integration notes, section Scan.
+asynchronous reset. There are 16 chains, each in one clock domain, stitched by placement. Their ports and lengths are
+given in Zinnia-VRF integration notes, section Scan.
 The clock gates take ``scan_en`` on their test enable, and the SRAM wrapper holds chip enable low while ``scan_en`` is 1,
 so that shifting never writes a bank.
 

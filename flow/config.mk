@@ -6,7 +6,7 @@ export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export FLOW_DIR = $(PROJECT_DIR)/flow
 export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
 
-export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/build/rtl/*.sv))
 export SDC_FILE = $(CONSTRAINTS_DIR)/zinnia_vrf_flow.sdc
 
 # libraries

@@ -159,12 +159,6 @@ foreach {sram buffer} $sram_buffers {
   puts [format "cts: %s clock lead %.1f ps at BC" $sram [sram_clock_lead $sram BC $launch_registers($sram)]]
 }
 
-# scan chains ordered by clock leaf, by flow/scan_restitch.tcl, ahead of the port-register balance (the chain tails
-# drive the scan_out ports) and of the hold repair, so that no repair buffer lands on a link of the place stage
-source $::env(FLOW_DIR)/scan_restitch.tcl
-restitch_scan_chains BC $::env(REPORTS_DIR)/scan_chains_tree.rpt
-estimate_parasitics -placement
-
 # registers on port paths near the mean arrival, by flow/port_skew.tcl
 source $::env(FLOW_DIR)/port_skew.tcl
 balance_port_registers core_clk WC $::env(PORT_SKEW_TARGET_PS)

@@ -2,11 +2,9 @@
 # the flow's last repair saw global-route parasitics and budgets from the tree, so the routed design is
 # timed again with extracted parasitics and budgets from the routed tree, and repaired where it misses
 export ECO_SETUP_MARGIN = 5
-# a scan link within one clock leaf has 12 to 15 ps of hold at FF unbuffered (3,451 of 12,146 such links under 15 ps
-# and 12 under 12 ps on the routed extraction of run final-12), so the margin stays 2 ps above the 10 ps promised to the
-# top, for the route of the repaired nets. With 15 ps and a full route, the eco of run final-11 buffered a third of
-# the links within one leaf.
-export ECO_HOLD_MARGIN = 12
+# the eco of run final-3 repaired hold to 5 ps, and its full route took 6.4 ps from the repaired paths; that of
+# run final-4 repaired to 10 ps and its full route, which moved the clock wires too, took 21 ps at two endpoints
+export ECO_HOLD_MARGIN = 15
 # endpoints under this on the extraction get delay cells first, since repair_timing misreads some of them
 export ECO_HOLD_DELAY_MARGIN = 10
 export ECO_HOLD_DELAY_CELL = BUFx2_ASAP7_75t_L
@@ -25,5 +23,5 @@ export ECO_SLEW_MARGIN = 10
 export ECO_NEIGHBOUR_UM = 1.0
 # each pin still left without access sends the wires around its cell and one more route
 export ECO_ACCESS_RETRIES = 3
-# only the changed nets and their neighbours are routed again, with ECO_ACCESS_RETRIES; 1 routes every signal net again
-export ECO_FULL_REROUTE = 0
+# every signal net is routed again, in place of the incremental route
+export ECO_FULL_REROUTE = 1

@@ -120,9 +120,9 @@ foreach inst [$block getInsts] {
     break
   }
 }
-# a neighbour's clock net keeps its wire (see below)
+# with the full route, a neighbour's clock net keeps its wire (see below)
 foreach {name net} $changed_nets {
-  if {[$net getSigType] eq "CLOCK" && ![dict exists $repaired_nets $name]} continue
+  if {$::env(ECO_FULL_REROUTE) && [$net getSigType] eq "CLOCK" && ![dict exists $repaired_nets $name]} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -136,7 +136,7 @@ if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_E
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 # a pin that is still left without access (DRT-1231) names its cell: the wires of every net of that cell and of
-# its neighbours go, clock nets aside, and the route runs again, up to ECO_ACCESS_RETRIES times. After that every signal wire
+# its neighbours go, and the route runs again, up to ECO_ACCESS_RETRIES times. After that every signal wire
 # goes and the nets are routed again on their guides.
 # ECO_FULL_REROUTE=1 sends every signal net through the router again from the start. The eco of run final-3
 # met DRT-1231 in the third pass of every incremental route, each time at other pins, while the full route of
@@ -145,7 +145,7 @@ set attempts $::env(ECO_ACCESS_RETRIES)
 if {$::env(ECO_FULL_REROUTE)} {
   set attempts -1
 }
-lassign [eco_route eco $block $route_args $::env(REPORTS_DIR)/5_4_eco_route $attempts $reach 1] routed released
+lassign [eco_route eco $block $route_args $::env(REPORTS_DIR)/5_4_eco_route $attempts $reach 0] routed released
 # The clock nets keep their wires unless a new or changed cell is on them (their neighbours' cells aside). In the eco
 # of run final-4 they were routed again with the rest, and two repaired scan-chain heads lost 21 ps of hold.
 if {!$routed} {

@@ -5,14 +5,13 @@
 # port register that arrives early gets a clock buffer of its own ahead of its clock pin, and one that
 # arrives late moves to the input net of its leaf buffer, where that buffer drives only clock pins.
 
-# data ports of the functional mode and the scan outputs, whose drivers are the chain tails; clocks, scan_en and the
-# scan inputs aside
+# data ports of the functional mode, clocks and scan ports aside
 proc port_skew_data_ports {direction} {
   set ports {}
   foreach port [get_ports *] {
     set name [get_full_name $port]
     if {[get_property $port direction] ne $direction} continue
-    if {$name in {core_clk cfg_clk scan_en} || [string match scan_in* $name]} continue
+    if {$name in {core_clk cfg_clk scan_en} || [string match scan_* $name]} continue
     lappend ports $port
   }
   return $ports

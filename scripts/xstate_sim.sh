@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # usage: scripts/xstate_sim.sh [-o WORK_DIR] [VERILOG... | DATABASE.odb]
-# Without files the RTL in rtl/ is simulated. A netlist is given as its Verilog file or its database.
+# Without files the design's RTL in build/rtl/ (the frozen RTL with the ECO's patches, made by make) is simulated. A netlist is given as its Verilog file or its database.
 set -uo pipefail
 
 project=$(cd "$(dirname "$0")/.." && pwd)
@@ -21,7 +21,7 @@ fail() {
 if [ $# -gt 0 ]; then
   sources=("$@")
 else
-  sources=("$project"/rtl/*.sv)
+  sources=("$project"/build/rtl/*.sv)
 fi
 for file in "${sources[@]}"; do
   [ -r "$file" ] || fail "cannot read $file"

@@ -28,7 +28,7 @@ sdc = ["constraints/zinnia_vrf_shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace every flop after the floorplan, and the chains are stitched after placement and again after the clock tree"
+reason = "scan flops replace every flop after the floorplan and the chains are stitched by placement"
 
 [[allow]]
 what = "unread_input"

@@ -58,16 +58,6 @@ value was synthesized. The history of runs is in [Runs](runs/index.rst).
 RTL freeze: the RTL of commit `fa77da1` is frozen. Later RTL changes need a reason from a report, a review or a
 failing test.
 
-Since release 1.0, the flow on `main` differs from the tag `v1.0` in the tree stage and the eco, toward a release
-1.1 with fewer hold buffers and a shorter rebuild; release 1.0 stays buildable from its tag, and the results above
-are its own. The chains are stitched again after the clock tree, ordered by clock leaf (flow/scan_restitch.tcl), and
-their tails join the port-register balance. The eco repairs hold to 12 ps instead of 15 and routes only the nets that
-it changed and their neighbours. Runs [final-12 and tree-4](runs/final-12.rst) give the figures so far: in the tree stage of
-the committed order (`tree-4`) 12,184 of the 13,507 scan links lie within one clock leaf (4,604 in release 1.0) and
-the tree's repair added 2,880 hold buffers against 7,592; with the first order (`final-12`, by clock arrival within a
-leaf) the flow had 3,712 hold buffers after global route against 9,779, and the eco added 190 cells against 2,950. No `make signoff` has run on the committed flow yet, so nothing of it
-is signed off; the release run of 1.1 is the next step.
-
 Closed:
 - The specification, the interface, the design review (every finding names the test or run that covers it) and the
   integration notes for the SoC team.
@@ -86,14 +76,11 @@ Open:
 - One control mutant survives, the reset of the op port's `head_valid`. The register drains during any reset of the
   minimum width of four cycles, so no legal test has told it apart.
 - SRAM timing rests on typical-only models, derated by 10%.
-- Release 1.0 has 12,723 hold buffers, 7,752 of them on shift paths only; 7,530 of the 9,043 scan links with hold
-  buffers cross clock leaves (`final-11`). The committed flow orders the chains by clock leaf; its hold buffers in
-  a final layout, its power and its rebuild time are not measured yet.
-- The hold cause table on the final database of release 1.0 is open: the rebuild of `final-12` was stopped at the
-  detailed route on a machine that ran about twice as slow as `final-11`'s, and the table reads its tree stage.
-- The eco of release 1.0 routes every signal net again, because an incremental route met DRT-1231 (a pin without
-  access point) at pins of untouched cells, which points to the router's incremental pin access; the committed eco
-  routes incrementally and releases the wires around such a pin, as the hold round does.
+- The eco routes every signal net again, because an incremental route meets DRT-1231 (a pin without access point) at
+  pins of untouched cells; the cause is not known. The hold round releases the wires around such a pin and routes
+  again.
+- 12,723 hold buffers, 7,752 of them on shift paths only; 7,530 of the 9,043 scan links with hold buffers cross
+  clock leaves (`final-11`). Ordering the chains by clock leaf is a later job.
 - Crosstalk is not in the sign-off timing, and markers of the stock rules in sign-off's DRC (46,280) are not judged.
 - `duplicates` still pairs flow/scan_stitch.tcl with scripts/check_floorplan.tcl, which trace a flop's clock to its
   port each in its own way: the floorplan check keeps its own tracing so that it shares no code with the stage that
