@@ -37,6 +37,11 @@ eco_hash := $(call hash,$(addprefix $(PROJECT)/flow/,eco.mk eco_extract.tcl eco.
 eco_hold_hash := $(call hash,$(addprefix $(PROJECT)/flow/,eco_hold.mk eco_hold.tcl eco_common.tcl route_violations.tcl grt_layers.tcl global_connect.tcl),$(eco_hash))
 final_hash := $(call hash,$(addprefix $(PROJECT)/flow/,final.mk),$(eco_hold_hash))
 
+# the design's RTL alone, for sign-off runs outside make
+.PHONY: rtl
+rtl:
+	@ls $(RTL) > /dev/null
+
 .PHONY: synth floorplan place cts grt route eco eco-hold final ci-place floorplan-check floorplan-check-cases place-reports clean-flow
 
 synth: $(RESULTS)/synth.$(synth_hash).stamp
