@@ -249,7 +249,7 @@ Fields not named for an opcode are ignored.
      - ``release``: the op's half is released at its read
      -
    * - ``[35]``
-     - ``wait_next``: the next op is not accepted until half ``wait_half`` is filled
+     - ``wait_next``: the next op is not accepted until half ``wait_half`` holds a fill that is not released
      - ``wait_next``
    * - ``[34]``
      - ``wait_half``
@@ -366,7 +366,8 @@ There are two causes, both decided in the cycle before the stall cycle from regi
 1. Bank conflict. In the cycle two edges before a read edge ``e``, the banks that the op will read at ``e``
    are compared with the banks that the writers will write at ``e``.
    On a match, the next cycle is a stall cycle: the writers write at ``e`` and the op reads at ``e+1``.
-   Every writer yields to an op that was held, for either cause, at the edge of its read, so an op is never held twice for a bank conflict.
+   Every writer yields to the op that reads at the edge after a stall cycle, whatever the stall's cause,
+   so an op is never held twice for a bank conflict.
 2. Symbol FIFO full. The next cycle is a stall cycle when the FIFO occupancy, plus the words in the result register,
    plus the words of the op in the accumulator stage, exceeds 8 (no pop assumed).
 
@@ -391,6 +392,10 @@ The sample writer fills one half with 256 beats, then the other.
    * - 1, linear
      - bank ``2 (k div 64) + h``, row ``k mod 64``
 
+Each beat is placed by the ``MODE`` value at its acceptance, so a change applies from the next beat.
+A configuration reset alone sets ``MODE`` to 0 at the second ``cfg_clk`` edge after its ``S``.
+A half that is filled across a change holds beats in both orders and is still reported filled.
+
 Each half has a filled bit and a released bit.
 After a core reset both halves are released and not filled, and the writer starts at beat 0 of half 0.
 
@@ -398,9 +403,22 @@ After a core reset both halves are released and not filled, and the writer start
   and a release read of the same half at the same edge belongs to the previous fill, so the half stays not released.
   ``smp_tready`` is 0 while the next beat would enter a half that is not released.
 * The filled bit of a half is set at the edge where its beat 255 is written.
+  A ``RESTART`` that acts at that edge leaves the half not filled, and the beat is written.
 * The released bit of half ``h`` is set at the edge where a ``DESPREAD`` with ``release`` and ``half = h`` performs its read, after any stall.
-* After an op with ``wait_next`` is accepted, ``op_ready`` stays 0 until the filled bit of half ``wait_half`` is 1,
-  and rises at the edge after the one at which it is set. If the half is already filled, the next op is not delayed.
+* The op port counts a fill of half ``h`` as released from the edge that accepts a ``DESPREAD`` with ``release``
+  and ``half = h``, whether or not its read has taken place, until the writer accepts beat 0 of that half again or a ``RESTART`` acts.
+  A release accepted at the same edge as beat 0 of the half is counted against the fill that this beat begins.
+  After a core reset no fill is counted released, because both halves are not filled.
+* A ``wait_next`` passes only on a fill that no op taken before the waiting op, nor the waiting op itself, has released.
+  After an op with ``wait_next`` is accepted, ``op_ready`` stays 0 until half ``wait_half`` is filled with a fill that
+  is not counted released, and rises at the edge after the one at which the filled bit is set.
+  The next op is not delayed only if such a fill was there before the acceptance edge and the waiting op does not release it.
+  A wait accepted at the edge that sets the filled bit closes the port for one cycle.
+
+The filled and released bits in ``STATUS`` are the writer's. A half stays filled after its release until beat 0 of its
+next fill, and its released bit is set at the release read.
+Software that polls ``STATUS`` instead of using ``wait_next`` must take a half as ready only when it is filled and not released,
+and only after the reads of every release it has issued.
 
 A beat accepted at edge ``t`` with the writer idle is written at ``t+2``.
 A waiting beat is written at the first edge at which its bank is not used by a held op or by a write-back.
@@ -424,6 +442,7 @@ Configuration registers
 Registers are 32 bits wide at word addresses on AXI4-Lite, on ``cfg_clk``.
 ``axil_wstrb`` is ignored: every write writes the whole register.
 A write is taken when both ``axil_awvalid`` and ``axil_wvalid`` are 1, and one write and one read can be outstanding.
+``W`` is the edge at which a write is taken (the AW and W handshake), and ``W+n`` counts ``core_clk`` edges from it.
 An address that is not listed returns ``SLVERR`` (``2``) and reads as 0. Every other access returns ``OKAY``.
 
 .. list-table::
@@ -463,13 +482,15 @@ An address that is not listed returns ``SLVERR`` (``2``) and reads as 0. Every o
      - ``[31:0]`` free for software
 
 ``RESTART`` sets both halves to released and not filled, empties the writer's beat buffer, and moves the writer to beat 0 of half 0.
-``STATUS`` fields are sampled from the core domain and can change between reads.
+A read of ``STATUS`` returns the core state after the edge before the edge that takes its address (AR handshake),
+so the fields can change between reads.
+During a core reset the fields other than bit 31 show their reset values from edge ``S+2``.
 The writer half and beat name the next beat to be accepted. The FIFO occupancy counts the 8 entries behind the output register.
-Bit 31 is 1 from the edge after ``S`` of ``core_clk`` until ``R+2``.
+Bit 31 rises at edge ``S`` of a core reset and falls at edge ``R+1``, one edge before ``op_ready`` and ``smp_tready`` rise.
 ``ILLEGAL_OP`` is set at edge ``I+1`` of a reserved opcode, which wins over a ``CLEAR_ERR`` at the same edge, and is cleared by a core reset.
 All twelve address bits are decoded, so an address that is not a multiple of 4 returns ``SLVERR``.
 Writes to ``ID`` and ``STATUS`` are ignored and return ``OKAY``.
-A ``CMD`` write reaches the core domain in at most two ``core_clk`` cycles.
+A command acts at edge ``W+3``.
 ``SMP_CFG`` should be written only while no beat is in flight.
 
 Resets
@@ -496,11 +517,14 @@ A bank write due at edge ``S`` still takes place. After edge ``S`` no bank is wr
 so a beat accepted at ``S-1`` or ``S`` and a write-back due after ``S`` are dropped.
 
 A configuration reset alone returns ``SMP_CFG`` and ``SCRATCH`` to 0. The core side goes on.
+After a configuration reset alone in ``MODE`` 1, software must write ``SMP_CFG`` again and give a ``RESTART``
+before the halves are used.
 The AXI4-Lite master must be idle when ``cfg_rst_n`` alone is asserted.
 
 A command is a toggle in the configuration domain that the core compares with its own copy.
 While either reset is asserted, the core copy follows the toggle without acting on it,
-so a reset never replays a command, and a command written within two ``core_clk`` cycles of either reset is dropped.
+so a reset never replays a command.
+A command is dropped when the configuration reset is sampled 0 at a ``cfg_clk`` edge from ``W`` to ``W+2``, or the core reset at edge ``W+1`` or ``W+2``.
 
 Requests that meet
 ------------------
@@ -523,12 +547,14 @@ Requests that meet
    * - Two dumps to one destination row in consecutive ops
      - Both are written in op order; the later one stays
    * - Op reads a half that the writer is filling
-     - Free: the DSP core must wait for the filled bit (``wait_next``)
+     - Not ordered against the writer. The DSP core must wait for a fill that is not released (``wait_next``)
    * - Beat for a half that is not released
      - Not accepted (``smp_tready`` 0) until a ``release`` read of that half
    * - Symbol FIFO full
      - The pipeline stalls; no word is lost or reordered
    * - ``CMD`` write and either reset
-     - The command is dropped if it is within two ``core_clk`` cycles of the reset
+     - The command is dropped if the configuration reset is sampled 0 at a ``cfg_clk`` edge from ``W`` to ``W+2``, or the core reset at edge ``W+1`` or ``W+2``
    * - ``RESTART`` with beats in flight
-     - Beats that were accepted but not written are discarded
+     - Beats that were accepted but not written are discarded.
+       A beat that ``RESTART`` discards at edge ``t`` takes no part in the bank compare of the cycle before ``t``,
+       and a stall cycle that ends at ``t`` still takes place
