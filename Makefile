@@ -287,7 +287,7 @@ CHECK_TARGET = $(or $(stage_target.$(CHECK_STAGE)),$(error CHECK_STAGE is $(CHEC
 CHECK_SPEF = $(if $(filter 6_final,$(CHECK_STAGE)),$(RESULTS)/6_final.spef)
 CHECK_CASES := $(CHECKS)/cases
 
-.PHONY: xstate-sim xstate-sim-netlist scan-shift design-figures checks checks-cases function test
+.PHONY: xstate-sim xstate-sim-netlist scan-shift scan-en-timing design-figures checks checks-cases function test
 
 xstate-sim:
 	$(PROJECT)/scripts/xstate_sim.sh -o $(CHECKS)/xstate_sim_rtl $(RTL)
@@ -298,11 +298,18 @@ xstate-sim-netlist: $(CHECK_TARGET)
 scan-shift: $(CHECK_TARGET)
 	tclsh $(PROJECT)/scripts/scan_shift.tcl -o $(CHECKS)/scan_shift -report $(REPORTS)/scan_chains.rpt $(CHECK_DB)
 
+# paths from scan_en in the shift mode, one corner a session
+scan-en-timing: $(CHECK_TARGET)
+	for corner in SS FF; do \
+		SCAN_EN_DB=$(CHECK_DB) SCAN_EN_SPEF=$(CHECK_SPEF) SCAN_EN_CORNER=$$corner \
+			openroad -no_init -threads 2 -exit $(PROJECT)/scripts/scan_en_timing.tcl || exit 1; \
+	done
+
 design-figures: $(CHECK_TARGET)
 	FIGURES_DB=$(CHECK_DB) FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb FIGURES_SPEF=$(CHECK_SPEF) \
 		openroad -no_init -threads 4 -exit $(PROJECT)/scripts/design_figures.tcl
 
-checks: xstate-sim xstate-sim-netlist scan-shift design-figures
+checks: xstate-sim xstate-sim-netlist scan-shift scan-en-timing design-figures
 
 # each bad case must fail its check for the reason named here
 checks-cases: scan-shift
@@ -332,7 +339,12 @@ checks-cases: scan-shift
 		openroad -no_init -threads 4 -exit $(PROJECT)/scripts/design_figures.tcl > $(CHECK_CASES)/design_figures_planned_cells.log 2>&1
 	grep -q "^CHECK placed_cells FAIL [0-9]* placed cells against the planned 50000 " $(CHECK_CASES)/design_figures_planned_cells.log
 	grep -q "^CHECK slvt_share PASS" $(CHECK_CASES)/design_figures_planned_cells.log
-	@echo "own check cases: 4 of 4 failed as intended"
+	sed -f $(PROJECT)/tests/cases/scan_en_timing_held.sed $(PROJECT)/constraints/zinnia_vrf_shift.sdc > $(CHECK_CASES)/scan_en_timing_held.sdc
+	! SCAN_EN_DB=$(CHECK_DB) SCAN_EN_SPEF=$(CHECK_SPEF) SCAN_EN_CORNER=FF SCAN_EN_SDC=$(CHECK_CASES)/scan_en_timing_held.sdc \
+		openroad -no_init -threads 2 -exit $(PROJECT)/scripts/scan_en_timing.tcl > $(CHECK_CASES)/scan_en_timing_held.log 2>&1
+	grep -q "^scan_en_timing: flop  pins [0-9]*  setup: no path  hold: no path" $(CHECK_CASES)/scan_en_timing_held.log
+	grep -q "^scan_en_timing: FAIL 6 of the setup and hold checks" $(CHECK_CASES)/scan_en_timing_held.log
+	@echo "own check cases: 5 of 5 failed as intended"
 
 # the whole sign-off of the final layout, then the own checks on it, where the placed cells are held within
 # 10% of the specification's planned count. Every step runs, and the target fails if any failed.

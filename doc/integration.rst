@@ -123,12 +123,17 @@ block's side of these paths, clock insertion included.
    * - ``axil_*``
      - ``cfg_clk``
      - 900 ps
-   * - ``core_rst_n``, ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+   * - ``core_rst_n``, ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``core_clk``
      - 400 ps (40% of the period)
    * - ``cfg_rst_n``, ``scan_in[15]``, ``scan_out[15]``
      - ``cfg_clk``
      - 800 ps (40% of the period)
+
+In the ``shift`` mode both clocks run at 10 ns and every port has 4.0 ns outside the block (40% of the period).
+``scan_en`` is held at 0 in ``func``, so its budget is that of ``shift``: sign-off times setup and hold from
+``scan_en`` to the scan-enable pins of the flops, the test enables of the clock gates and the chip-enable gating of
+the SRAM wrappers at SS and FF on the final extraction, with at most 4.0 ns and at least 0 outside the block.
 
 ``sym_tready``, ``axil_bready`` and ``axil_rready`` drive the load enable of their output register directly, so the
 top must not register them on the way in. Inputs are modelled as driven by ``BUFx2_ASAP7_75t_R`` and outputs

@@ -41,9 +41,8 @@ if {$mode ne "flow"} {
   finish
 }
 
-# the shift mode holds scan_en at 1, and OpenSTA passes no clock through a clock gate whose SE is
-# held at 1. Its unclocked registers are timed at sign-off, so only the flow constraints are checked
-# for unconstrained endpoints here.
+# unconstrained endpoints are checked with the flow constraints only, which leave scan_en free and so
+# time the shift paths as well as the functional ones
 set report $report_dir/check_setup.rpt
 file delete -force $report
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay \

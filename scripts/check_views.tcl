@@ -464,8 +464,8 @@ if {$part in {func shift}} {
   check sdc_${mode}_clocks [expr {![llength $problems]}] \
     "[expr {[llength $problems] ? [join $problems {; }] : [join $found {, }]}]"
 
-  # endpoints, clocks of registers, loops and generated clocks. In shift OpenSTA leaves the scan flops'
-  # inputs and the outputs behind them untimed, so an endpoint counts there only if func leaves it untimed too.
+  # endpoints, clocks of registers, loops and generated clocks. An endpoint that shift leaves untimed counts
+  # only if func leaves it untimed too.
   lassign [captured {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}] \
     code clean output
   lassign [setup_report $output] counts objects unread

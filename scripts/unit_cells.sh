@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# scripts/unit_cells.sh [-o folder]: cells by unit from a synthesis of rtl/ that keeps every module
+# scripts/unit_cells.sh [-o folder]: cells by unit from a synthesis of the design's RTL (build/rtl, made by make rtl) that keeps every module
 set -euo pipefail
 project="$(cd "$(dirname "$0")/.." && pwd)"
 out="$project/build/unit_cells"
