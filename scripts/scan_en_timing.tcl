@@ -39,6 +39,8 @@ foreach file $files {
   read_liberty -corner $corner $file
 }
 read_db $design
+# the port delays count from the mean clock arrival of the propagated tree
+set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 if {$spef ne ""} {
