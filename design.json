@@ -70,7 +70,8 @@
       "+test=ready",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=reset_core_command"
+      "+test=reset_core_command",
+      "+test=wait_refill,wait_release"
     ]
   },
   "spec": "doc/specification.rst",

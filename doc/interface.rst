@@ -408,6 +408,8 @@ After a core reset both halves are released and not filled, and the writer start
 * The op port counts a fill of half ``h`` as released from the edge that accepts a ``DESPREAD`` with ``release``
   and ``half = h``, whether or not its read has taken place, until the writer accepts beat 0 of that half again or a ``RESTART`` acts.
   A release accepted at the same edge as beat 0 of the half is counted against the fill that this beat begins.
+  Each fill must be released once. A second release of a fill whose read comes after beat 0 of the next fill (held by
+  a stall) releases that next fill, and the op port does not count it against that fill.
   After a core reset no fill is counted released, because both halves are not filled.
 * A ``wait_next`` passes only on a fill that no op taken before the waiting op, nor the waiting op itself, has released.
   After an op with ``wait_next`` is accepted, ``op_ready`` stays 0 until half ``wait_half`` is filled with a fill that

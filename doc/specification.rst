@@ -528,3 +528,5 @@ Its runs are short, so that mutants and gate-level runs fit in CI.
      - Each reset alone in mid-traffic, with traffic at the reset edge and an access in the first cycle after it
    * - ``reset_core_command``
      - ``RESTART`` written two ``core_clk`` cycles before a core reset, which must be dropped
+   * - ``wait_refill``, ``wait_release`` (one run)
+     - Ping-pong with the sample source paused at a half boundary, each symbol the despread of the fill waited for; releases in flight, an op that releases the half it waits for, and waits at the edges of beat 0 and of the filled bit

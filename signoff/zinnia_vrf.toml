@@ -39,3 +39,8 @@ reason = "every register write takes the whole word, so the byte strobes are not
 what = "constant_output"
 names = ["axil_bresp[0]", "axil_rresp[0]"]
 reason = "the block answers only OKAY and SLVERR, whose low bits are both 0"
+
+[[fault]]
+patch = "tests/cases/wait_on_released_fill.patch"
+build = "make rtl"
+fails = "bench:run/test=wait_refill,wait_release"

@@ -307,6 +307,7 @@ module zvrf_tb;
   int acc_q [4][8];
   bit filled [2];
   bit released [2];
+  bit spent [2];
   int writer_half = 0;
   int writer_beat = 0;
   bit mode = 1'b0;
@@ -396,6 +397,9 @@ module zvrf_tb;
   int reset_edge_beats = 0;
   int reset_port_ops = 0;
   int release_edge [2] = '{-1, -1};
+  int accept_edges [$];
+  int fill_edges [$];
+  int beat_zero_edges [$];
   bit stop_traffic = 1'b0;
   bit traffic_done = 1'b0;
 
@@ -443,6 +447,8 @@ module zvrf_tb;
     filled[1] = 1'b0;
     released[0] = 1'b1;
     released[1] = 1'b1;
+    spent[0] = 1'b0;
+    spent[1] = 1'b0;
     release_pending[0] = 1'b0;
     release_pending[1] = 1'b0;
     writer_half = 0;
@@ -709,8 +715,10 @@ module zvrf_tb;
         mem[bank][row] = wq_data[0];
         mem_written[bank][row] = 1'b1;
         written[bank] = 1'b1;
-        if (wq_last_of_half[0] >= 0)
+        if (wq_last_of_half[0] >= 0) begin
           filled[wq_last_of_half[0]] = 1'b1;
+          fill_edges.push_back(t);
+        end
         void'(wq_bank.pop_front());
         void'(wq_row.pop_front());
         void'(wq_earliest.pop_front());
@@ -763,6 +771,8 @@ module zvrf_tb;
     bit stall_next;
     bit filled_before [2];
     bit released_before [2];
+    bit fresh_before [2];
+    bit release_taken [2];
     logic [7:0] reading;
     logic [7:0] held_now;
     logic [7:0] writeback_now;
@@ -879,7 +889,13 @@ module zvrf_tb;
     end
 
     // op port
-    if (waiting && filled_before[wait_half])
+    // a wait passes only on a filled half that no despread taken so far has released, the waiting op included.
+    // the release counts from its acceptance, three or more edges before its read sets the writer's bit.
+    for (int h = 0; h < 2; h++) begin
+      fresh_before[h] = filled_before[h] && !spent[h];
+      release_taken[h] = 1'b0;
+    end
+    if (waiting && fresh_before[wait_half])
       waiting = 1'b0;
     if (op_taken) begin
       slot = ops_accepted % SLOTS;
@@ -888,9 +904,14 @@ module zvrf_tb;
       rec_word[slot] = op_data;
       rec_id[slot] = ops_accepted;
       rec_stalls[slot] = 0;
+      accept_edges.push_back(t);
       ops_accepted++;
       port_q.push_back(slot);
-      if (is_wait_op(op_data) && !filled_before[op_data[34]]) begin
+      if (is_despread(op_data) && op_data[36]) begin
+        release_taken[op_data[48]] = 1'b1;
+        spent[op_data[48]] = 1'b1;
+      end
+      if (is_wait_op(op_data) && !(fresh_before[op_data[34]] && !release_taken[op_data[34]])) begin
         waiting = 1'b1;
         wait_half = int'(op_data[34]);
       end
@@ -910,6 +931,10 @@ module zvrf_tb;
           fail("bench: a release and beat 0 of one half at one edge");
         filled[writer_half] = 1'b0;
         released[writer_half] = 1'b0;
+        // a release taken at this edge reads during the new fill and so spends it
+        if (!release_taken[writer_half])
+          spent[writer_half] = 1'b0;
+        beat_zero_edges.push_back(t);
       end
       beat_address(mode, writer_half, writer_beat, bank, row);
       wq_bank.push_back(bank);
@@ -2137,7 +2162,232 @@ module zvrf_tb;
     report_stalls();
   endtask
 
+  // waits on released fills
+  logic [255:0] refill_beats [4][$];
+
+  // engine word of one pass over rows 0 to 63 of a fill in MODE 0, cleared at row 0
+  // the fills are queues because Verilator unrolls loops of fixed length, which made this function too large to build
+  function automatic logic [255:0] pass_word(input int fill, input int engine, input logic [31:0] code,
+                                             input logic [2:0] shift);
+    logic [255:0] word;
+    int total_i [8];
+    int total_q [8];
+    int sum_i;
+    int sum_q;
+    total_i = '{default: 0};
+    total_q = '{default: 0};
+    foreach (refill_beats[fill][k]) begin
+      if (k % 4 == engine) begin
+        for (int l = 0; l < 8; l++) begin
+          lane_sum(refill_beats[fill][k], code, l, sum_i, sum_q);
+          total_i[l] = wrap20(total_i[l] + sum_i);
+          total_q[l] = wrap20(total_q[l] + sum_q);
+        end
+      end
+    end
+    for (int l = 0; l < 8; l++) begin
+      word[32*l +: 16] = round_result(total_i[l], shift);
+      word[32*l+16 +: 16] = round_result(total_q[l], shift);
+    end
+    return word;
+  endfunction
+
+  task automatic check_accept(input string what, input int id, input int expected);
+    if (ops_accepted <= id)
+      fail($sformatf("%s: op %0d was not taken, expected at edge %0d", what, id, expected));
+    else if (accept_edges[id] != expected)
+      fail($sformatf("%s: op %0d taken at edge %0d, expected at edge %0d", what, id, accept_edges[id], expected));
+  endtask
+
+  task automatic check_not_taken(input string what, input int id);
+    if (ops_accepted > id)
+      fail($sformatf("%s: op %0d taken at edge %0d before the next fill of its half", what, id, accept_edges[id]));
+  endtask
+
+  // four periods of ping-pong, with the source paused for 2000 cycles after the second fill
+  task automatic test_wait_refill();
+    logic [31:0] codes [4];
+    logic [2:0] shifts [4];
+    logic [255:0] expected;
+    string fill_names;
+    int first;
+    int fills_before;
+    int period;
+    int row;
+    int last_of_period_one;
+
+    set_mode(1'b0);
+    fill_names = "ABCD";
+    for (int f = 0; f < 4; f++) begin
+      refill_beats[f].delete();
+      for (int k = 0; k < 256; k++)
+        refill_beats[f].push_back(noise256());
+    end
+    for (int p = 0; p < 4; p++) begin
+      codes[p] = $urandom;
+      shifts[p] = 3'(p);
+    end
+    kept_words.delete();
+    keep_words = 1'b1;
+    fills_before = fill_edges.size();
+
+    for (int f = 0; f < 2; f++)
+      for (int k = 0; k < 256; k++)
+        smp_queue.push_back(refill_beats[f][k]);
+
+    // the first wait is offered once row 0 of half 0 is written, which it reads
+    while (!mem_written[6][0])
+      @(posedge core_clk);
+    first = ops_accepted;
+    push_op(op_despread(13, 0, 14, 0, 1'b0, 1'b0, 1'b0, 0, 0, 1'b0, 1'b0, 1'b1, 0, $urandom));
+    for (int n = 0; n < 256; n++) begin
+      period = n / 64;
+      row = n % 64;
+      push_op(op_despread(13, 0, 14, period % 2, row == 0, row == 63, 1'b0, period, int'(shifts[period]), 1'b1,
+                          row == 63, row == 63, 1 - period % 2, codes[period]));
+    end
+    last_of_period_one = first + 128;
+
+    while (smp_queue.size() > 0 || smp_tvalid)
+      @(posedge core_clk);
+    core_cycles(2000);
+    for (int f = 2; f < 4; f++)
+      for (int k = 0; k < 256; k++)
+        smp_queue.push_back(refill_beats[f][k]);
+    wait_ops_sent();
+    drain();
+    wait_beats_written();
+    keep_words = 1'b0;
+
+    if (fill_edges.size() != fills_before + 4) begin
+      fail($sformatf("bench: %0d fills completed, expected 4", fill_edges.size() - fills_before));
+    end else begin
+      if (ops_accepted > last_of_period_one && accept_edges[last_of_period_one] >= fill_edges[fills_before + 2])
+        fail("bench: period 1 ended after fill C");
+      for (int p = 0; p < 4; p++)
+        check_accept($sformatf("period %0d, two edges after fill %s", p, fill_names.substr(p, p)), first + 1 + 64 * p,
+                     fill_edges[fills_before + p] + 2);
+    end
+
+    // period p reads fill A, B, C or D
+    if (kept_words.size() != 16) begin
+      fail($sformatf("%0d symbol words from four periods, expected 16", kept_words.size()));
+    end else begin
+      foreach (kept_words[n]) begin
+        expected = pass_word(n / 4, n % 4, codes[n / 4], shifts[n / 4]);
+        if (kept_words[n] !== expected)
+          fail($sformatf("period %0d engine %0d word %h is not the despread of fill %s (%h)", n / 4, n % 4,
+                         kept_words[n], fill_names.substr(n / 4, n / 4), expected));
+      end
+    end
+
+    // the last op waits for half 0, released by period 2 and still filled in STATUS
+    core_cycles(20);
+    if (!waiting || op_ready !== 1'b0)
+      fail("the op port opened for half 0 without a fill after its release");
+    check_status("released halves stay filled");
+    report_stalls();
+  endtask
+
+  // back to back, at the filled edge, own release, and with beat 0 of the waited half
+  task automatic test_wait_release();
+    int first;
+    int last_beat_count;
+    int beat_zero_count;
+    string what;
+
+    set_mode(1'b0);
+    preload_both(DATA_RANDOM);
+
+    // P1 waits for half 0 before P0's release read of it
+    what = "back to back";
+    first = ops_accepted;
+    push_op(op_despread(13, 0, 14, 0, 1'b1, 1'b1, 1'b0, 1, 0, 1'b0, 1'b1, 1'b1, 1, $urandom));
+    push_op(op_despread(13, 0, 14, 1, 1'b1, 1'b1, 1'b0, 2, 0, 1'b0, 1'b1, 1'b1, 0, $urandom));
+    push_op(op_despread(13, 0, 14, 0, 1'b1, 1'b1, 1'b0, 3, 1, 1'b0, 1'b0, 1'b0, 0, $urandom));
+    core_cycles(40);
+    check_accept($sformatf("%s, P1", what), first + 1, accept_edges[first] + 1);
+    check_not_taken($sformatf("%s, P2", what), first + 2);
+    plan_from_model();
+    stream_beats(256, DATA_RANDOM);
+    wait_ops_sent();
+    wait_beats_written();
+    check_accept($sformatf("%s, P2", what), first + 2, fill_edges[$] + 2);
+    drain();
+
+    // a wait taken at the edge that sets the filled bit closes the port for one cycle
+    what = "wait at the filled edge";
+    last_beat_count = beats_accepted + 256;
+    stream_beats(256, DATA_RANDOM);
+    while (beats_accepted < last_beat_count)
+      @(negedge core_clk);
+    first = ops_accepted;
+    push_op(op_despread(13, 0, 14, 1, 1'b1, 1'b1, 1'b0, 4, 2, 1'b0, 1'b0, 1'b1, 1, $urandom));
+    push_op(op_despread(13, 0, 14, 1, 1'b1, 1'b1, 1'b0, 5, 3, 1'b0, 1'b0, 1'b0, 0, $urandom));
+    wait_ops_sent();
+    if (accept_edges[first] != fill_edges[$])
+      fail($sformatf("bench: %s, wait taken at edge %0d, half 1 filled at %0d", what, accept_edges[first],
+                     fill_edges[$]));
+    check_accept(what, first + 1, fill_edges[$] + 2);
+    drain();
+
+    // the waiting op releases the half that it waits for
+    what = "own release";
+    first = ops_accepted;
+    push_op(op_despread(13, 0, 14, 0, 1'b1, 1'b1, 1'b0, 6, 1, 1'b0, 1'b1, 1'b1, 0, $urandom));
+    push_op(op_despread(13, 0, 14, 0, 1'b1, 1'b1, 1'b0, 7, 2, 1'b0, 1'b0, 1'b0, 0, $urandom));
+    core_cycles(40);
+    check_not_taken(what, first + 1);
+    plan_from_model();
+    stream_beats(256, DATA_RANDOM);
+    wait_ops_sent();
+    wait_beats_written();
+    check_accept(what, first + 1, fill_edges[$] + 2);
+    drain();
+
+    // wait for half 1 taken at the edge that takes its beat 0
+    what = "wait with beat 0";
+    push_op(op_despread(13, 0, 14, 1, 1'b1, 1'b1, 1'b0, 0, 0, 1'b0, 1'b1, 1'b0, 0, $urandom));
+    drain();
+    @(negedge core_clk);
+    first = ops_accepted;
+    beat_zero_count = beat_zero_edges.size();
+    push_op(op_despread(13, 0, 14, 0, 1'b1, 1'b1, 1'b0, 1, 3, 1'b0, 1'b0, 1'b1, 1, $urandom));
+    push_op(op_despread(13, 0, 14, 1, 1'b1, 1'b1, 1'b0, 2, 0, 1'b0, 1'b0, 1'b0, 0, $urandom));
+    plan_from_model();
+    stream_beats(256, DATA_RANDOM);
+    wait_ops_sent();
+    wait_beats_written();
+    if (beat_zero_edges.size() != beat_zero_count + 1 || accept_edges[first] != beat_zero_edges[$])
+      fail($sformatf("bench: %s, wait taken at edge %0d, beat 0 at edge %0d", what, accept_edges[first],
+                     beat_zero_edges[$]));
+    check_accept(what, first + 1, fill_edges[$] + 2);
+    drain();
+    check_status("after the waits");
+    report_stalls();
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "round": test_round();
+      "maps": test_maps();
+      "gather": test_gather();
+      "fifo": test_fifo();
+      "stalls": test_stalls();
+      "halves": test_halves();
+      "ready": test_ready();
+      "reset_core": test_reset_core();
+      "reset_cfg": test_reset_cfg();
+      "reset_core_command": test_reset_core_command();
+      "wait_refill": test_wait_refill();
+      "wait_release": test_wait_release();
+      default: fail($sformatf("unknown test '%s'", name));
+    endcase
+  endtask
+
   initial begin
+    int first;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
     if (!$value$plusargs("stall_bound=%d", stall_bound))
@@ -2150,20 +2400,19 @@ module zvrf_tb;
     cfg_rst_n <= 1'b1;
     repeat (4) @(posedge core_clk);
 
-    case (test_name)
-      "workload": test_workload();
-      "round": test_round();
-      "maps": test_maps();
-      "gather": test_gather();
-      "fifo": test_fifo();
-      "stalls": test_stalls();
-      "halves": test_halves();
-      "ready": test_ready();
-      "reset_core": test_reset_core();
-      "reset_cfg": test_reset_cfg();
-      "reset_core_command": test_reset_core_command();
-      default: fail($sformatf("unknown test '%s'", test_name));
-    endcase
+    // sign-off takes twelve runs at most, so tests may share a run, named with commas and split by a core reset
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i < test_name.len() && test_name.getc(i) != ",")
+        continue;
+      if (first > 0) begin
+        core_cycles(8);
+        core_reset_pulse(4, 1'b0);
+        core_cycles(4);
+      end
+      run_test(test_name.substr(first, i - 1));
+      first = i + 1;
+    end
     core_cycles(8);
     finish_run();
   end
