@@ -39,10 +39,6 @@ foreach file $files {
   read_liberty -corner $corner $file
 }
 read_db $design
-# the port delays count from the mean clock arrival of the propagated tree
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
 if {$spef ne ""} {
   read_spef -corner $corner $spef
   set parasitics "extraction [file tail $spef]"
@@ -51,6 +47,10 @@ if {$spef ne ""} {
   estimate_parasitics -placement
   set parasitics "placement estimates"
 }
+# the port delays count from the mean clock arrival of the propagated tree, on these parasitics
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 
 # pins that scan_en reaches, by kind
 set port [get_ports scan_en]
