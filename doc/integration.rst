@@ -2,8 +2,8 @@ Zinnia-VRF integration notes
 ============================
 
 ``zinnia_vrf`` is delivered as a flat hard macro. Every view below comes from ``make views`` on the final layout and
-is written to ``build/views/``. Figures in this document are those of run ``final-10``, the signed-off layout of
-commit ``b47ccb5``, unless another run is named. The release run of 1.0, ``final-11``, gave the same figures.
+is written to ``build/views/``. Figures in this document are those of run ``final-13``, the signed-off layout of
+ECO 1 (the frozen RTL with the ECO's patch), unless another run is named.
 
 Views
 -----
@@ -34,7 +34,7 @@ Views
      - ``write_sdc``, as OpenSTA resolved them on the routed clock tree with the SPEF read first
 
 ``make views-check`` reads the views back in OpenROAD, OpenSTA, Yosys and KLayout. It passed all 38 of its checks on
-the views of ``final-10``, and each of its five bad cases failed its own check.
+the views of ``final-13``, and each of its five bad cases failed its own check.
 
 Placement
 ---------
@@ -80,20 +80,20 @@ the two pins at the top therefore adds directly to those paths.
      - Corner
      - Insertion delay, range and mean
      - Spread between registers
-   * - ``core_clk``, 13,448 registers
+   * - ``core_clk``, 13,450 registers
      - SS / TT / FF
-     - 318.4 to 438.4 ps, mean 395.9 ps / 248.0 to 333.0 ps, mean 304.5 ps / 208.8 to 275.6 ps, mean 254.7 ps
-     - 120.0 / 85.0 / 66.8 ps
+     - 332.9 to 427.1 ps, mean 384.6 ps / 254.4 to 323.9 ps, mean 296.5 ps / 212.1 to 273.7 ps, mean 248.2 ps
+     - 94.2 / 69.5 / 61.6 ps
    * - ``core_clk``, 8 SRAMs
      - SS / TT / FF
-     - 216.5 to 260.8 ps / 176.1 to 201.8 ps / 152.2 to 169.5 ps
+     - 213.7 to 255.6 ps / 170.5 to 197.7 ps / 145.6 to 164.9 ps
      - (lead their registers by design)
    * - ``cfg_clk``, 75 registers
      - SS / TT / FF
-     - 403.0 to 404.2 ps, mean 403.6 ps / 292.9 to 294.1 ps, mean 293.5 ps / 227.6 to 229.0 ps, mean 228.3 ps
-     - 1.2 / 1.2 / 1.4 ps
+     - 403.3 to 406.3 ps, mean 404.5 ps / 293.2 to 296.2 ps, mean 294.4 ps / 228.0 to 231.1 ps, mean 229.3 ps
+     - 3.0 / 3.0 / 3.1 ps
 
-``scripts/clock_insertion.tcl`` gave these figures on the final database and SPEF of run ``final-10``, one corner a
+``scripts/clock_insertion.tcl`` gave these figures on the final database and SPEF of run ``final-13``, one corner a
 session, with the ``func`` constraints and their derates. Each pin's insertion delay is midway between its early and
 its late arrival, as the port budgets count it, and the spread is the range over the registers of a clock. It is a
 report, not a check; it stops on a missing input or an unknown corner.
@@ -134,11 +134,13 @@ In the ``shift`` mode both clocks run at 10 ns and every port has 4.0 ns outside
 ``scan_en`` is held at 0 in ``func``, so its budget is that of ``shift``: sign-off times setup and hold from
 ``scan_en`` to the scan-enable pins of the flops, the test enables of the clock gates and the chip-enable gating of
 the SRAM wrappers at SS and FF on the final extraction, with at most 4.0 ns and at least 0 outside the block.
+On the final database and SPEF, scripts/scan_en_timing.tcl gives setup of +4,783.8 ps and hold of +11.5 ps at SS, and
++5,222.1 ps and +30.9 ps at FF, each at least, over the 13,525 flops, 187 clock gates and 8 SRAM chip enables that
+``scan_en`` reaches. The worst hold is at the scan-enable pin of the first ``cfg_clk`` reset register.
 
 ``sym_tready``, ``axil_bready`` and ``axil_rready`` drive the load enable of their output register directly, so the
 top must not register them on the way in. Inputs are modelled as driven by ``BUFx2_ASAP7_75t_R`` and outputs
-loaded with 10 fF. The latest clock-to-output arc is 658.1 ps in the SS model and 417.4 ps in the FF model (``make views-check``,
-run ``final-9``).
+loaded with 10 fF. The latest clock-to-output arc is 652.8 ps in the SS model and 407.9 ps in the FF model (``make views-check``).
 
 Hold margin
 -----------
@@ -154,14 +156,14 @@ than with the block alone.
      - Worst hold, ``func`` and ``shift``
      - Path
    * - SS
-     - +15.8 ps
-     - SRAM read data ``rd_out[134]`` of the even bank of tile 1 to the engine's sample register
+     - +17.7 ps
+     - SRAM read data ``rd_out[28]`` of the odd bank of tile 2 to its read hold register
    * - TT
-     - +21.4 ps
-     - input ``op_data[43]`` to the op port's skid register
+     - +14.0 ps
+     - sample register ``beat_word[117]`` of tile 0 to the scan input of ``beat_word[120]`` in tile 1
    * - FF
-     - +11.0 ps
-     - ``u_symbol_out.sym_tdata[126]`` to a result register's scan input in tile 3
+     - +11.2 ps
+     - the same scan link as at TT
 
 Derates
 -------
@@ -180,10 +182,10 @@ since in OpenSTA the uncertainty set on a pin replaces that of its clock. The to
 it reads::
 
    set_timing_derate -late -cell_delay 1.07 [get_lib_cells zinnia_vrf_ss/zinnia_vrf]
-   set_timing_derate -early -cell_delay 0.76 [get_lib_cells zinnia_vrf_ss/zinnia_vrf]
+   set_timing_derate -early -cell_delay 0.81 [get_lib_cells zinnia_vrf_ss/zinnia_vrf]
 
-   set_timing_derate -late -cell_delay 1.08 [get_lib_cells zinnia_vrf_ff/zinnia_vrf]
-   set_timing_derate -early -cell_delay 0.78 [get_lib_cells zinnia_vrf_ff/zinnia_vrf]
+   set_timing_derate -late -cell_delay 1.07 [get_lib_cells zinnia_vrf_ff/zinnia_vrf]
+   set_timing_derate -early -cell_delay 0.81 [get_lib_cells zinnia_vrf_ff/zinnia_vrf]
 
 .. list-table::
    :header-rows: 1
@@ -194,41 +196,40 @@ it reads::
      - Added setup uncertainty at FF
      - Added hold uncertainty at FF
    * - ``core_clk``
-     - 35 ps
      - 37 ps
-     - 23 ps
-     - 30 ps
+     - 29 ps
+     - 25 ps
+     - 22 ps
    * - ``cfg_clk``
      - 41 ps
-     - 31 ps
+     - 32 ps
      - 23 ps
      - 17 ps
 
 For example, a top with 30 ps of setup uncertainty on ``core_clk`` writes
-``set_clock_uncertainty -setup 65 [get_pins <instance>/core_clk]`` when it reads the SS model.
+``set_clock_uncertainty -setup 67 [get_pins <instance>/core_clk]`` when it reads the SS model.
 
 Each value covers every port of the block. The factors are the extreme ratios of the block timed flat with its
 derates to the model, rounded outwards to 0.01, and the uncertainties are the largest shortfall of the model against
 the same flat timing over the inputs of each clock, rounded up to 1 ps.
 
-The late factor is above 5% because the models run up to 9.7 ps faster than the block timed flat without derates.
-About 3 ps of this comes from the ideal edge at ``core_clk``, where the hand-off constraints drive the clock port
-through ``BUFx2_ASAP7_75t_R``. The rest is on the upper ``sym_tdata`` bits and ``sym_tvalid``, whose port nets carry
-up to 31 ps of wire delay. The models give these nets as a pin capacitance, which loses part of that delay. The
-early factor is set by ``op_ready`` and ``smp_tready``, whose earliest paths in the block timed flat without derates
-are up to 115 ps shorter at SS than their single arc. Even on an output of one register, such as ``sym_tdata[0]``,
-the flat early analysis reads 5% below the arc. The hold uncertainty on ``core_clk`` is set by ``sym_tready``, whose
-hold arc is already 15 to 17 ps short of the block timed flat without derates.
+The late factor is above 5% because the models run up to 8.5 ps faster than the block timed flat without derates
+(``sym_tvalid`` at SS, ``sym_tdata[220]`` 5.2 ps at FF). Part of this comes from the ideal edge at ``core_clk``, where
+the hand-off constraints drive the clock port through ``BUFx2_ASAP7_75t_R``, and part from the port nets of the
+upper ``sym_tdata`` bits and ``sym_tvalid``, which the models give as a pin capacitance. The early factor is set by
+``sym_tvalid``, whose earliest path in the block timed flat without derates is 91.8 ps shorter at SS, and 57.1 ps at
+FF, than its single arc. Even on an output of one register, such as ``sym_tdata[0]``, the flat early analysis reads 5%
+below the arc. The hold uncertainty on ``core_clk`` is set by ``sym_tready``, whose hold arc is already 6.3 ps (SS)
+and 8.4 ps (FF) short of the block timed flat without derates.
 
 No path runs between a port and an SRAM at either corner, so no arc of the models contains an SRAM delay and the
 top needs no SRAM derate. SRAM paths are timed only inside the block, and every figure through an SRAM is an
 estimate.
 
-The table gives one output and one input of run ``final-10``, the signed-off layout, on its views (commit
-``b47ccb5``). Each figure counts from the clock at the block's clock port, after the port driver of the
+The table gives one output and one input of run ``final-13``, the signed-off layout, on its views. Each figure counts from the clock at the block's clock port, after the port driver of the
 hand-off constraints, so it includes the clock insertion inside the block as the models' arcs do. Setup and hold
 are the requirements at the input pin against the clock edge at ``core_clk``, without the block's clock
-uncertainty. The model agrees with the block timed flat without derates to within 3.5 ps on the late, setup and
+uncertainty. The model agrees with the block timed flat without derates to within 3.6 ps on the late, setup and
 hold figures, and so holds none of the block's derates.
 
 .. list-table::
@@ -242,52 +243,52 @@ hold figures, and so holds none of the block's derates.
      - Model with the top derate
    * - Clock to ``sym_tdata[0]``, late
      - SS
-     - 526.2 ps
-     - 501.2 ps
-     - 497.7 ps
-     - 532.6 ps
+     - 518.6 ps
+     - 493.9 ps
+     - 490.3 ps
+     - 524.7 ps
    * - Clock to ``sym_tdata[0]``, early
      - SS
-     - 444.6 ps
-     - 468.0 ps
-     - 492.8 ps
-     - 374.5 ps
+     - 439.3 ps
+     - 462.4 ps
+     - 485.4 ps
+     - 393.2 ps
    * - Setup at ``op_data[0]``
      - SS
-     - -162.9 ps
-     - -187.0 ps
-     - -185.8 ps
-     - -150.8 ps
+     - -166.4 ps
+     - -190.4 ps
+     - -189.0 ps
+     - -152.0 ps
    * - Hold at ``op_data[0]``
      - SS
-     - 298.5 ps
-     - 276.1 ps
-     - 275.9 ps
-     - 312.9 ps
+     - 296.9 ps
+     - 274.3 ps
+     - 274.0 ps
+     - 303.0 ps
    * - Clock to ``sym_tdata[0]``, late
      - FF
-     - 321.6 ps
-     - 306.2 ps
-     - 307.9 ps
-     - 332.5 ps
+     - 317.2 ps
+     - 302.1 ps
+     - 303.5 ps
+     - 324.7 ps
    * - Clock to ``sym_tdata[0]``, early
      - FF
-     - 277.3 ps
-     - 291.9 ps
-     - 307.7 ps
-     - 240.0 ps
+     - 274.0 ps
+     - 288.4 ps
+     - 303.5 ps
+     - 245.8 ps
    * - Setup at ``op_data[0]``
      - FF
-     - -116.4 ps
-     - -130.5 ps
-     - -133.4 ps
-     - -110.4 ps
+     - -118.7 ps
+     - -132.8 ps
+     - -135.5 ps
+     - -110.5 ps
    * - Hold at ``op_data[0]``
      - FF
-     - 191.1 ps
-     - 177.3 ps
-     - 180.3 ps
-     - 210.3 ps
+     - 189.0 ps
+     - 175.3 ps
+     - 178.1 ps
+     - 200.1 ps
 
 ``scripts/model_derate.tcl`` generated the table and the values above from the views, run as
 ``sta -no_init -exit scripts/model_derate.tcl`` with ``DERATE_VIEWS`` and ``DERATE_WORK`` set. It times each corner
@@ -297,12 +298,12 @@ under a top of its own.
 Power
 -----
 
-The supply pins are ``VDD`` and ``VSS``, twelve M9 straps each. The block draws 87.10 mW at TT on the bench's
-sustained workload, 51.97 mW of it in the SRAMs by their typical Liberty. The drop analysis takes each SRAM at the
+The supply pins are ``VDD`` and ``VSS``, twelve M9 straps each. The block draws 86.92 mW at TT on the bench's
+sustained workload, 51.95 mW of it in the SRAMs by their typical Liberty. The drop analysis takes each SRAM at the
 power that Zinnia-VRF specification, section Power grid and layers, gives. With ideal supplies on the twelve straps
-of each rail, the block's own static drop is 1.46% on ``VDD`` (10.2 mV) and 1.34% on ``VSS`` (9.4 mV).
-The specification's limit of 3% a rail is shared between the levels, so the top's grid has 1.54% on ``VDD`` and
-1.66% on ``VSS`` to the block's pins.
+of each rail, the block's own static drop is 1.43% on ``VDD`` (10.0 mV) and 1.31% on ``VSS`` (9.2 mV).
+The specification's limit of 3% a rail is shared between the levels, so the top's grid has 1.57% on ``VDD`` and
+1.69% on ``VSS`` to the block's pins.
 
 Resets
 ------
@@ -345,11 +346,11 @@ The ASAP7 scan flop has an inverted output only, so a chain with an odd number o
      - yes
    * - 14
      - ``core_clk``
-     - 890
+     - 892
      - no
    * - 15
      - ``cfg_clk``
      - 75
      - yes
 
-The chain lengths are those of the scan shift simulation of ``make signoff`` on the final netlist of run ``final-10``.
+The chain lengths are those of the scan shift simulation of ``make signoff`` on the final netlist of run ``final-13``.

@@ -444,17 +444,17 @@ are not counted.
      -
      - 120,065
      - 13,528
-   * - Total of the flat synthesis (run ``final-10``)
+   * - Total of the flat synthesis (run ``final-13``)
      -
      -
-     - 90,664
-     - 13,523
+     - 90,592
+     - 13,525
 
 The hierarchical total is 32% above the flat one, because logic is neither shared nor removed across the ports of a
 kept module, and the small modules that are instantiated many times (rounding, pair sums, adders) pay this most.
 The table therefore gives the relative size of the units, and the flat figure is the one that the layout starts from.
 
-The flow then adds the cells below. The counts are those of the stage databases of run ``final-10``, counted as the
+The flow then adds the cells below. The counts are those of the stage databases of run ``final-13``, counted as the
 own size check counts placed cells (standard cells and tie cells, without taps, fillers and SRAMs).
 
 .. list-table:: Cells added by the flow
@@ -465,30 +465,30 @@ own size check counts placed cells (standard cells and tie cells, without taps, 
      - Cells after the stage
    * - Synthesis, flat
      -
-     - 90,664
+     - 90,592
    * - Floorplan and placement, buffers removed and inserted
-     - -154
-     - 90,510
+     - -2
+     - 90,590
    * - Clock tree, with the SRAM clock, ``cfg_clk`` balance and port-register buffers
-     - 2,458
-     - 92,968
+     - 2,362
+     - 92,952
    * - Repair after the tree
-     - 7,593
-     - 100,561
+     - 6,368
+     - 99,320
    * - Repair after global route
-     - 2,204
-     - 102,765
+     - 2,880
+     - 102,200
    * - Eco
-     - 2,950
-     - 105,715
+     - 3,152
+     - 105,352
    * - Hold round to 10 ps
-     - 3
-     - 105,718
+     - 9
+     - 105,361
    * - Planned placed count
      -
      - 106,000
 
-The hold round of run ``final-10`` is the signed-off layout, with 105,718 placed cells, 0.3% under the planned count.
+The hold round of run ``final-13`` is the signed-off layout, with 105,361 placed cells, 0.6% under the planned count.
 
 Threshold voltages
 ------------------

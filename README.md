@@ -7,99 +7,115 @@ in eight lanes, for 64 chip correlations per cycle. The block is a flat ASAP7 ha
 scan and clock gating, with a 64-bit valid/ready op port from a DSP core, 256-bit AXI4-Stream for samples and symbols,
 and AXI4-Lite for configuration.
 
-<img src="runs/final-9.png" alt="Floorplan of release 1.0, run final-11" width="800">
+<img src="runs/final-13.png" alt="Floorplan of the ECO 1 layout, run final-13" width="800">
 
-Floorplan of release 1.0 (run `final-11`), drawn by scripts/layout_picture.py from its final DEF; the picture is byte
-for byte that of runs `final-9` and `final-10`, whose layouts it repeated. The SRAMs stand in two rows of four with
-their pin edges (red) toward the tile channels, where the engines sit. The op port, issue and map registers are in the
-west column, the symbol FIFO in the east column and the gather unit in the middle band.
+Floorplan of the layout of ECO 1 (run `final-13`), drawn by scripts/layout_picture.py from its final DEF. The SRAMs
+stand in two rows of four with their pin edges (red) toward the tile channels, where the engines sit. The op port,
+issue and map registers are in the west column, the symbol FIFO in the east column and the gather unit in the middle
+band.
 
 ## Results
 
-**Release 1.0: the commit tagged `v1.0`, run `final-11`, `SIGNOFF PASS`**, 28 checks passed and six not
-applicable (signoff 1.6d): one uninterrupted `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` in a fresh clone of
-commit `15494a2` with an empty build folder, 3 h 49 min, exit 0, with every own check and the views check passing;
-`signoff run signoff/zinnia_vrf.toml --release` then passed on the same build (29 passed). `signoff/pending` is
-empty. The release commit differs from `15494a2` in documents only. Run record: [final-11](runs/final-11.rst);
-release notes: [doc/release_notes.rst](doc/release_notes.rst). Figures through an SRAM rest on its typical-only
-Liberty and are estimates.
+**ECO 1 layout: run `final-13`, `SIGNOFF PASS`** (signoff 1.6d), 29 checks passed and five not applicable (frozen, antenna, rebuilt, levels, record), with every own check and the views check passing. The RTL is release 1.0's, frozen at
+commit `fa77da1`, with the patch eco/01_wait_unreleased_fill.patch, which make applies to a copy (build/rtl); the
+layout is a new run of the flow of release 1.0 on that RTL, with `scan_en` timed at sign-off in the `shift` mode.
+Run record: [final-13](runs/final-13.rst). Figures through an SRAM rest on its typical-only Liberty and are estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Setup at SS | 1.0 ns core_clk, 2.0 ns cfg_clk, 30 ps uncertainty, 5% OCV | +35.7 ps, +165.4 ps at TT, +231.7 ps at FF, TNS 0; shift +5.422 ns | met |
-| Hold, every corner | 10 ps uncertainty | +11.0 ps at FF, +15.8 ps at SS, +21.4 ps at TT, in both modes | met |
-| Slew and capacitance | Liberty's 320 ps and limits | 0 pins over at every corner, worst 312.6 ps at FF | met |
-| Port registers against the mean arrival | within 50 ps (core_clk) | 47.0 ps at SS, 33.7 ps at TT, 28.1 ps at FF | met |
-| Clock-pin slew at TT | at most 60 ps | 41.7 ps | met |
-| SRAM clock lead at FF | at least 60 ps | 70.1 to 86.8 ps at the eight banks (`make final-report`) | met |
+| Setup at SS | 1.0 ns core_clk, 2.0 ns cfg_clk, 30 ps uncertainty, 5% OCV | +13.9 ps, +161.1 ps at TT, +232.0 ps at FF, TNS 0; shift +4.780 ns (from `scan_en`) | met |
+| Hold, every corner | 10 ps uncertainty | +11.2 ps at FF, +17.7 ps at SS, +14.0 ps at TT, in both modes | met |
+| `scan_en` in `shift` | 4.0 ns outside, 0 at least | setup +4.780 ns at SS; every one of its 13,720 pins timed (hold +11.5 ps at SS, +30.9 ps at FF, scripts/scan_en_timing.tcl) | met |
+| Slew and capacitance | Liberty's 320 ps and limits | 0 pins over at every corner, worst 319.9 ps at FF | met |
+| Port registers against the mean arrival | within 50 ps (core_clk) | 43.3 ps at SS, 35.1 ps at TT, 30.9 ps at FF | met |
+| Clock-pin slew at TT | at most 60 ps | 34.0 ps | met |
+| SRAM clock lead at FF | at least 60 ps | not measured on this layout (`make final-report` not run); 70.1 to 86.8 ps in release 1.0 | open |
 | Throughput | at least 64 chip correlations per cycle | 64 (bench run `workload`, sign-off `goals`) | met |
-| Issue to accumulator | at most 7 cycles | 6 cycles under random stalls (bench run `stalls`) | met on RTL and both netlists |
-| Gate-level bench | every run on the synthesized and final netlists | 22 of 22 (`gatesim`, 11 runs) | met |
-| Utilization at start | 56% | 56.03% | met |
+| Issue to accumulator | at most 7 cycles | each word's latency compared with the interface's rule under random stalls (bench run `stalls`) | met on RTL and both netlists |
+| Gate-level bench | every run on the synthesized and final netlists | 24 of 24 (`gatesim`, 12 runs) | met |
+| Utilization at start | 56% | 56.02% | met |
 | Outline | die at most 46,089 um2 (locked), about 1.4:1 | core 249.696 x 177.120 um (1.41:1), die 254.016 x 181.440 um (46,089 um2) | met |
-| SLVT share | at most 32% of cells | 4.69% | met |
-| Placed cells | requirements: about 50,000; planned: 106,000 within 10% | 90,664 synthesized, 105,718 placed (-0.3%) | met against the plan, not the requirements' estimate |
-| Static IR drop | at most 3% per rail | VDD 1.46%, VSS 1.34% at 87.10 mW (TT, workload) | met |
-| Routing, LVS | clean | 0 violations, opens and shorts in 107,390 signal nets, 810,678 um of wire | met |
-| DRC | clean | 0 markers beyond a stock block's, in 99 of 494 windows | met |
-| Coverage | 90% lines and branches | 100% of 294 lines, 100% of 130 branches | met |
+| SLVT share | at most 32% of cells | 4.24% | met |
+| Placed cells | requirements: about 50,000; planned: 106,000 within 10% | 90,592 synthesized, 105,361 placed (-0.6%) | met against the plan, not the requirements' estimate |
+| Static IR drop | at most 3% per rail | 1.43% (10.0 mV) at 86.92 mW (TT, workload) | met |
+| Routing, LVS | clean | 0 router violations, LVS clean, 804,892 um of wire | met |
+| DRC | clean | 0 markers beyond a stock block's | met |
+| Coverage | 90% lines and branches | 100% of 298 lines, 100% of 136 branches | met |
 | Mutants | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | met |
+| Planted fault | the new bench run catches the wait of release 1.0 | 1 of 1 (`faults`) | met |
 | Hand-off views | read by another tool | 38 of 38 checks of `make views-check`, five bad cases fail | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, six not applicable; `--release` 29 passed | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, five not applicable | met |
 
-Every figure is from run `final-11` on commit `15494a2`; run `final-10` on commit `b47ccb5`, before the eco's and the
-views' shared procedures, gave the same figures. The planned size replaces the requirements' estimate of
-about 50,000 placed cells, because the eight lanes that 64 chip correlations per cycle need synthesize to 90,664
-cells, and the tree and hold repair add about 15,000 (the specification, section Planned size). No other `LANES`
-value was synthesized. The history of runs is in [Runs](runs/index.rst).
+Every figure is from run `final-13` on commit `7f3b6b3`, whose stage inputs are those of commit `775b779`; the `scan_en`
+hold figures are from scripts/scan_en_timing.tcl of the commit that lands this README, on that run's database and SPEF. The
+planned size replaces the requirements' estimate of about 50,000 placed cells, because the eight lanes that 64 chip
+correlations per cycle need synthesize to about 90,600 cells, and the tree and hold repair add about 15,000 (the
+specification, section Planned size). No other `LANES` value was synthesized. The history of runs is in
+[Runs](runs/index.rst); release 1.0 (tag `v1.0`, run `final-11`) is described in
+[doc/release_notes.rst](doc/release_notes.rst).
 
 ## State
 
-RTL freeze: the RTL of commit `fa77da1` is frozen. Later RTL changes need a reason from a report, a review or a
-failing test.
+RTL freeze: the RTL of commit `fa77da1` in rtl/ is frozen. A change to it is a patch in eco/ with its reason in a
+failing test, applied by make to a copy in build/rtl, which the flow, the checks and sign-off read.
 
 Closed:
 - The specification, the interface, the design review (every finding names the test or run that covers it) and the
   integration notes for the SoC team.
-- RTL of every unit, the Python reference model and the self-checking testbench; every bench run passes on the RTL
-  and on the synthesized and final netlists.
-- Constraints for `func` and `shift`, and the flow from synthesis through GDS and the hand-off views, rebuilt in one
-  `make signoff` from an empty build folder (`final-11`), with `SIGNOFF PASS`, the own checks (four-state reset
-  simulation, scan shift through all 16 chains, design figures with the size check) and the views check passing.
-  Each own check is seen to fail on its bad inputs in `tests/cases/`.
-- Release 1.0 (tag `v1.0`), with its release notes.
+- RTL of every unit, the Python reference model and the self-checking testbench; every bench run passes on the
+  design's RTL and on the synthesized and final netlists.
+- ECO 1, the wait on a released fill: a `wait_next` passes only on a fill that no op taken before it, nor the waiting
+  op itself, has released. Bench run `test=wait_refill,wait_release` fails on the frozen RTL ("op_ready is 1 while
+  the op port waits for half 0 to be filled") and passes on the design's RTL, and sign-off's `faults` check plants the
+  old wait and sees the run fail. The reference model reads rows without any wait, so it holds nothing to mend.
+- `scan_en` timed at sign-off: the `shift` constraints leave it free, so setup and hold from `scan_en` to the
+  scan-enable pins of the 13,525 flops, the 187 clock gates and the eight SRAM chip enables are judged at SS and FF on
+  the final extraction, with 4.0 ns outside the block (40% of the shift period). Sign-off's worst setup in `shift` is +4.780 ns, from `scan_en`.
+- Constraints for `func` and `shift`, and the flow from synthesis through GDS and the hand-off views, rebuilt by make
+  from committed files, with `SIGNOFF PASS`, the own checks (four-state reset simulation, scan shift through all 16
+  chains, `scan_en` timing, design figures with the size check) and the views check passing. Each own check is seen to
+  fail on its bad inputs in tests/cases/.
 
 Open:
-- The requirements' estimate of about 50,000 placed cells is not met: the layout has 105,718. The locked planned
+- The requirements' estimate of about 50,000 placed cells is not met: the layout has 105,361. The locked planned
   size `cells` (100,000) differs from the specification's planned 106,000 placed cells; sign-off's size check
   counts the synthesized cells against 1.5 times it and passes.
 - One control mutant survives, the reset of the op port's `head_valid`. The register drains during any reset of the
   minimum width of four cycles, so no legal test has told it apart.
+- A second release of one fill whose read comes after beat 0 of the next fill (held by a stall) releases that next
+  fill, and the op port does not count it against the wait. The interface asks for one release per fill; no bench run
+  covers the case.
+- scripts/scan_en_timing.tcl reads the worst hold from `scan_en` at SS as +11.5 ps (scan-enable pin of
+  `u_cfg_reset.rst_early_n`), while sign-off gives +17.7 ps as the worst hold of the whole `shift` mode at SS. The
+  two sessions differ in extraction and in the register that their port delays take as the mean arrival; the cause
+  of the 6 ps is not settled.
+- The interface gives the core reset edges at which a command is dropped as `W+1` and `W+2`: a simulation of the RTL
+  acts on a command written at the last edge of a core reset (`R = W+1`). No bench run covers it.
+- Setup at SS is +13.9 ps, against +35.7 ps in release 1.0; the eco's full route left -4.5 ps before its repair.
+- The SRAM clock lead at FF (at least 60 ps) is not measured on this layout: `make final-report` takes over an hour
+  and was not run.
 - SRAM timing rests on typical-only models, derated by 10%.
 - The eco routes every signal net again, because an incremental route meets DRT-1231 (a pin without access point) at
-  pins of untouched cells; the cause is not known. The hold round releases the wires around such a pin and routes
-  again.
-- 12,723 hold buffers, 7,752 of them on shift paths only; 7,530 of the 9,043 scan links with hold buffers cross
-  clock leaves (`final-11`). Ordering the chains by clock leaf is a later job.
-- Crosstalk is not in the sign-off timing, and markers of the stock rules in sign-off's DRC (46,280) are not judged.
+  pins of untouched cells; the cause is not known.
+- Crosstalk is not in the sign-off timing, and markers of the stock rules in sign-off's DRC (46,347) are not judged.
+- The frozen check has no start: the layout is a new run of the flow, and the database of release 1.0 was not
+  rebuilt to compare with it. `signoff run --release` was not run on this layout.
 - `duplicates` still pairs flow/scan_stitch.tcl with scripts/check_floorplan.tcl, which trace a flop's clock to its
-  port each in its own way: the floorplan check keeps its own tracing so that it shares no code with the stage that
-  it checks. Its other pairs in flow/ and scripts/ are port lists and declarations of the same shape (the idle
-  wrapper of the own checks against the RTL), and the SRAM models of the four-state simulation and of the bench,
-  which share their ports but not their behaviour (unknown against random data outside a read).
+  port each in its own way, and port lists and declarations of the same shape in flow/ and scripts/.
 
 ## Build and test
 
-The test command is `bash .ci/run` (also `make test`). It runs the model self-test, the function checks through
-sign-off (lock, design, bench, coverage, mutants), the flow through placement with its constraint checks,
-`signoff run --early` on the placed database, the floorplan check and the own checks with their bad cases. It sets
-`FLOW_HOME` to the flow's default, which the cell models of the own checks need. From a fresh clone of commit
-`15494a2`, with every variable but PATH cleared and an empty HOME, it passed all nine steps in 1,309 s (placement
-791 s), after run `final-11`.
+The test command is `bash .ci/run` (also `make test`). It makes the design's RTL, runs the model self-test, the
+function checks through sign-off (lock, design, bench, coverage, mutants), the flow through placement with its
+constraint checks, `signoff run --early` on the placed database, the floorplan check and the own checks with their
+bad cases. It sets `FLOW_HOME` to the flow's default, which the cell models of the own checks need. From a fresh clone
+of commit `7f3b6b3`, with every variable but PATH cleared and an empty HOME, it passed all ten steps in 1,647 s
+(placement 889 s), beside the eco of run `final-13`.
 
 The stages are `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`,
 `make eco-hold` and `make final`. A stage reruns only when the content of its inputs changes, and build results go to
-`build/`. `make cts-report`, `make route-report` and `make final-report` time a stage in both modes.
+`build/`. `make rtl` makes the design's RTL alone. `make cts-report`, `make route-report` and `make final-report` time
+a stage in both modes.
 
 `make views` writes the hand-off views (LEF, SPEF, both SDCs, SS and FF Liberty in one session a corner, GDS and
 netlist), again only when the final layout, flow/views.tcl or a mode's constraints change. `make views-check` reads
@@ -107,6 +123,9 @@ them back. `make signoff` runs the whole sign-off and the own checks on the fina
 the views check and its bad cases. `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv; the release bars run
 apart with `signoff run signoff/zinnia_vrf.toml --release`, since `signoff` takes the two flags only in runs of
 their own.
+
+flow/scan_restitch.tcl, which orders the scan chains by clock leaf in the tree stage, is not used by this layout; it
+runs in the flow of commit `148ff7e`.
 
 Required tools, as installed on the build machine: `signoff` (the project's sign-off command, where only its
 `SIGNOFF PASS` counts as signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), OpenSTA
