@@ -263,7 +263,7 @@ floorplan-check-cases: place
 	grep -q "get_ports op_dat matches nothing" $(CASES)/floorplan_unmatched_port.log
 	-$(ORFS) run RUN_SCRIPT=$(PROJECT)/tests/cases/floorplan_outline_moved.tcl RUN_LOG_NAME_STEM=floorplan_outline_moved \
 		CASES_DIR=$(CASES) > $(CASES)/floorplan_outline_moved.log 2>&1
-	grep -q "FLW-0902.* differs from the frozen core of 249.696 x 177.120 um" $(CASES)/floorplan_outline_moved.log
+	grep -q "FLW-0902.* frozen core of 249.696 x 177.120 um to .* more than half a point from 50%" $(CASES)/floorplan_outline_moved.log
 	@echo "floorplan check cases: 4 of 4 failed as intended"
 
 ci-place: place

@@ -192,6 +192,12 @@ The op port therefore keeps a spent bit for each half. It is set at the edge tha
 for that half, and cleared when the writer empties the half again (beat 0 or ``RESTART``). A wait passes on a half that
 is filled and not spent, and an op that releases the half that its own ``wait_next`` names waits for the next fill.
 
+A ``RESTART`` releases both halves while releases of earlier ops may still be on their way to their reads, in the op
+port, in R1 and R2, or held there by a stall. Such a read must not release the fill that the writer puts into the half
+after the ``RESTART``. The sample writer therefore counts the releases that the op port has accepted and that are not
+yet read (at most four), and a ``RESTART`` marks every one of them void, including one accepted at the edge at which it
+acts. Reads come in op order, so the void releases are the first to reach their reads, and they set no released bit.
+
 With fresh samples at one beat per cycle the engines can take 64 chip correlations per cycle only when each sample is
 despread by at least five codes. A half takes 256 beats to fill, and four codes take 256 op cycles, which leaves no
 cycle for the hand-over. Five codes take 320 op cycles and cover the fill and the hand-over.
@@ -253,8 +259,9 @@ The core is 249.696 x 177.120 um (1.41:1), with the height on a multiple of two 
 and the die adds a margin of 2.16 um on each side (254.016 x 181.440 um, 46,089 um2).
 
 The outline is frozen with the RTL. flow/floorplan.mk holds the core as ``FROZEN_CORE_SIZE``, and the floorplan
-derives the core again from the synthesized netlist at 56% (flow/floorplan_size.tcl), prints the derivation, and
-stops with FLW-0902 if the derivation gives another core.
+derives the core again from the synthesized netlist at 56% (flow/floorplan_size.tcl) and prints the derivation.
+The netlist of an ECO can derive a core one grid step wider or narrower, and the frozen core is kept.
+The floorplan stops with FLW-0902 when the netlist fills the frozen core to more than half a point from 56%.
 
 .. list-table:: Outline at eight lanes
    :header-rows: 1

@@ -58,13 +58,17 @@ for {set pass 0} {$pass < 2} {incr pass} {
 set total [expr {$cell_area + $scan_extra + $taps * $tap_area + $macro_area}]
 
 # frozen outline
-# with the RTL frozen, the outline is the specification's and must not move with a later netlist, so the
-# derivation above only confirms it
+# with the RTL frozen, the outline is the specification's and must not move with an ECO's netlist, which
+# may derive a core one grid step off. The netlist must still fill the frozen core to within half a point
+# of the target, the tolerance of the start utilization in the design figures.
 lassign $::env(FROZEN_CORE_SIZE) frozen_width frozen_height
-if {abs($width - $frozen_width) > 0.0005 || abs($height - $frozen_height) > 0.0005} {
-  utl::error FLW 902 [format "core of %.3f x %.3f um at %.0f%% differs from the frozen core of %.3f x %.3f um" \
-    $width $height [expr {$utilization * 100}] $frozen_width $frozen_height]
+set frozen_utilization [expr {$total / ($frozen_width * $frozen_height)}]
+if {abs($frozen_utilization - $utilization) > 0.005} {
+  utl::error FLW 902 [format "the netlist fills the frozen core of %.3f x %.3f um to %.2f%%, more than half a point from %.0f%% (derived core %.3f x %.3f um)" \
+    $frozen_width $frozen_height [expr {$frozen_utilization * 100}] [expr {$utilization * 100}] $width $height]
 }
+set derived_width $width
+set derived_height $height
 set width $frozen_width
 set height $frozen_height
 
@@ -84,7 +88,7 @@ set lines [list \
   [format "core at %.0f%%       %10.1f um2" [expr {$utilization * 100}] [expr {$total / $utilization}]] \
   [format "core               %.3f x %.3f um (%.1f um2, %.2f%%, %.2f:1)" $width $height [expr {$width * $height}] [expr {100.0 * $total / ($width * $height)}] [expr {$width / $height}]] \
   [format "die                %.3f x %.3f um" $die_width $die_height] \
-  [format "frozen core        %.3f x %.3f um, matched" $frozen_width $frozen_height]]
+  [format "derived core       %.3f x %.3f um, frozen core used" $derived_width $derived_height]]
 set report [open $::env(REPORTS_DIR)/floorplan_size.rpt w]
 foreach line $lines {
   puts $line
