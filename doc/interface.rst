@@ -405,9 +405,12 @@ After a core reset both halves are released and not filled, and the writer start
 * The filled bit of a half is set at the edge where its beat 255 is written.
   A ``RESTART`` that acts at that edge leaves the half not filled, and the beat is written.
 * The released bit of half ``h`` is set at the edge where a ``DESPREAD`` with ``release`` and ``half = h`` performs its read, after any stall.
+  A release that the op port accepts at or before the edge at which a ``RESTART`` acts sets no released bit at its read,
+  however late that read comes, because the ``RESTART`` has already released both halves. A release accepted at the edge after it counts.
 * The op port counts a fill of half ``h`` as released from the edge that accepts a ``DESPREAD`` with ``release``
   and ``half = h``, whether or not its read has taken place, until the writer accepts beat 0 of that half again or a ``RESTART`` acts.
   A release accepted at the same edge as beat 0 of the half is counted against the fill that this beat begins.
+  A release accepted at the edge at which a ``RESTART`` acts is counted against no fill.
   Each fill must be released once. A second release of a fill whose read comes after beat 0 of the next fill (held by
   a stall) releases that next fill, and the op port does not count it against that fill.
   After a core reset no fill is counted released, because both halves are not filled.
@@ -556,6 +559,10 @@ Requests that meet
      - The pipeline stalls; no word is lost or reordered
    * - ``CMD`` write and either reset
      - The command is dropped if the configuration reset is sampled 0 at a ``cfg_clk`` edge from ``W`` to ``W+2``, or the core reset at edge ``W+1`` or ``W+2``
+   * - ``RESTART`` with releases in flight
+     - A ``DESPREAD`` with ``release`` accepted at or before the edge at which the ``RESTART`` acts releases no fill,
+       even when a stall holds its read until the writer has begun the next fill of its half.
+       Ops accepted from the next edge on release as usual
    * - ``RESTART`` with beats in flight
      - Beats that were accepted but not written are discarded.
        A beat that ``RESTART`` discards at edge ``t`` takes no part in the bank compare of the cycle before ``t``,
