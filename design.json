@@ -71,7 +71,7 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_core_command",
-      "+test=wait_refill,wait_release"
+      "+test=wait_refill,wait_release,restart_release"
     ]
   },
   "spec": "doc/specification.rst",

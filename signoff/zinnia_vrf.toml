@@ -43,4 +43,4 @@ reason = "the block answers only OKAY and SLVERR, whose low bits are both 0"
 [[fault]]
 patch = "tests/cases/wait_on_released_fill.patch"
 build = "make rtl"
-fails = "bench:run/test=wait_refill,wait_release"
+fails = "bench:run/test=wait_refill,wait_release,restart_release"

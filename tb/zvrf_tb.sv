@@ -393,6 +393,10 @@ module zvrf_tb;
   int file_words_matched = 0;
 
   int held_release_reads = 0;
+  int restart_due = -1;
+  int restart_edge = -1;
+  int void_release_reads = 0;
+  int void_release_edge = -1;
   int reset_edge_ops = 0;
   int reset_edge_beats = 0;
   int reset_port_ops = 0;
@@ -440,6 +444,7 @@ module zvrf_tb;
       end
     model_restart();
     waiting = 1'b0;
+    restart_due = -1;
   endtask
 
   task automatic model_restart();
@@ -530,12 +535,18 @@ module zvrf_tb;
     if (is_gather(word))
       for (int b = 0; b < 8; b++)
         rec_result[slot][0][32*b +: 32] = rec_read[slot][b][32*int'(rec_src[slot][b][2:0]) +: 32];
+    // a release taken at or before the edge at which a RESTART acts releases no fill, whenever it reads
     if (is_despread(word) && word[36]) begin
-      released[word[48]] = 1'b1;
-      release_edge[word[48]] = t;
-      release_pending[word[48]] = 1'b0;
-      if (t > rec_issue[slot] + 3)
-        held_release_reads++;
+      if (accept_edges[rec_id[slot]] <= restart_edge) begin
+        void_release_reads++;
+        void_release_edge = t;
+      end else begin
+        released[word[48]] = 1'b1;
+        release_edge[word[48]] = t;
+        release_pending[word[48]] = 1'b0;
+        if (t > rec_issue[slot] + 3)
+          held_release_reads++;
+      end
     end
   endtask
 
@@ -765,6 +776,7 @@ module zvrf_tb;
     bit op_taken;
     bit beat_taken;
     bit sym_taken;
+    bit restart_now;
     bit advance;
     bit fifo_full;
     bit conflict;
@@ -819,6 +831,20 @@ module zvrf_tb;
     if (!core_checks)
       return;
 
+    // a RESTART acts at edge W+3 of its CMD write, unless a configuration reset at W or W+2 or a core reset drops it
+    if (cfg_clk === 1'b1) begin
+      if (!cfg_rst_n)
+        restart_due = -1;
+      else if (axil_awvalid && axil_awready && axil_wvalid && axil_wready && axil_awaddr == ADDR_CMD
+               && axil_wdata[0])
+        restart_due = t + 3;
+    end
+    restart_now = restart_due == t;
+    if (restart_now) begin
+      restart_edge = t;
+      restart_due = -1;
+    end
+
     filled_before = filled;
     released_before = released;
     advance = !stall_q;
@@ -830,7 +856,7 @@ module zvrf_tb;
     conflict = 1'b0;
     if (advance && r1 >= 0 && read_banks(rec_word[r1]) != 8'h00) begin
       writeback_next = acs >= 0 ? writeback_banks(rec_word[acs]) : 8'h00;
-      writer_next = writer_bank_next(t, writeback_now, held_now);
+      writer_next = restart_now ? 8'h00 : writer_bank_next(t, writeback_now, held_now);
       conflict = (read_banks(rec_word[r1]) & (writeback_next | writer_next)) != 8'h00;
     end
     stall_next = fifo_full || conflict;
@@ -951,6 +977,10 @@ module zvrf_tb;
       if (wq_bank.size() > 2)
         fail("the sample writer took a third beat");
     end
+
+    // the beat due at this edge is written, and the ones behind it are dropped
+    if (restart_now)
+      model_restart();
 
     if (stall_next && fifo_full)
       stat_fifo_stalls++;
@@ -1337,8 +1367,6 @@ module zvrf_tb;
     smp_blank_until = blank;
     cfg_write(ADDR_CMD, {30'b0, clear_error, restart});
     core_cycles(4);
-    if (restart)
-      model_restart();
     if (clear_error)
       illegal_op = 1'b0;
     smp_blank_until = core_edge_count + 2;
@@ -2367,6 +2395,199 @@ module zvrf_tb;
     report_stalls();
   endtask
 
+  // releases taken before a RESTART
+  logic [31:0] pass_codes [10];
+  logic [2:0] pass_shifts [10];
+
+  // fills C, D and E of one round, in refill_beats 0 to 2
+  task automatic new_fills();
+    for (int f = 0; f < 3; f++) begin
+      refill_beats[f].delete();
+      for (int k = 0; k < 256; k++)
+        refill_beats[f].push_back(noise256());
+    end
+    for (int p = 0; p < 10; p++) begin
+      pass_codes[p] = $urandom;
+      pass_shifts[p] = 3'(p % 5);
+    end
+  endtask
+
+  task automatic send_fill(input int fill, input int first, input int count);
+    for (int k = first; k < first + count; k++)
+      smp_queue.push_back(refill_beats[fill][k]);
+  endtask
+
+  // CMD write with RESTART taken at edge W, and a release of half 0 offered so that it is taken at W+release_at
+  task automatic write_restart(input int release_at, output int write_edge);
+    fork
+      axi_write(ADDR_CMD, 32'h1, 4'hF, 0, 0);
+      begin
+        do
+          @(negedge core_clk);
+        while (!(cfg_clk == 1'b0 && axil_awvalid && axil_awready && axil_wvalid && axil_wready));
+        @(negedge core_clk);
+        write_edge = core_edge_count;
+        if (release_at >= 2) begin
+          repeat (release_at - 2)
+            @(negedge core_clk);
+          push_op(op_despread(13, 0, 14, 0, 1'b0, 1'b0, 1'b0, 0, 0, 1'b0, 1'b1, 1'b0, 0, $urandom));
+        end
+      end
+    join
+  endtask
+
+  // a wait for fill C in half 0, five passes over it, the last releasing it and waiting for fill D in half 1,
+  // then five passes over half 1 that keep fill D, so that the next round starts with both halves in place
+  task automatic push_passes();
+    push_op(op_despread(13, 0, 14, 1, 1'b0, 1'b0, 1'b0, 0, 0, 1'b0, 1'b0, 1'b1, 0, $urandom));
+    for (int p = 0; p < 10; p++)
+      for (int row = 0; row < 64; row++)
+        push_op(op_despread(13, 0, 14, p / 5, row == 0, row == 63, 1'b0, p % 8, int'(pass_shifts[p]), 1'b1,
+                            p == 4 && row == 63, p == 4 && row == 63, 1, pass_codes[p]));
+  endtask
+
+  // every symbol is the despread of the fill that its passes waited for, and fill E begins only after the
+  // release read of the fifth pass over fill C
+  task automatic check_passes(input string what, input int first_word, input int zero_count);
+    logic [255:0] expected;
+    string fill_name;
+    string instead;
+    int fill;
+    int pass;
+
+    if (kept_words.size() != first_word + 40) begin
+      fail($sformatf("%s: %0d symbol words from ten passes, expected 40", what, kept_words.size() - first_word));
+    end else begin
+      for (int n = 0; n < 40; n++) begin
+        pass = n / 4;
+        fill = pass / 5;
+        fill_name = fill == 0 ? "C" : "D";
+        expected = pass_word(fill, n % 4, pass_codes[pass], pass_shifts[pass]);
+        if (kept_words[first_word + n] !== expected) begin
+          instead = "";
+          if (kept_words[first_word + n] === pass_word(2, n % 4, pass_codes[pass], pass_shifts[pass]))
+            instead = ", but of fill E";
+          fail($sformatf("%s: pass %0d of 5 over fill %s, engine %0d: %h is not the despread of fill %s (%h)%s",
+                         what, pass % 5 + 1, fill_name, n % 4, kept_words[first_word + n], fill_name, expected,
+                         instead));
+        end
+      end
+    end
+
+    if (beat_zero_edges.size() != zero_count + 3)
+      fail($sformatf("bench: %s, %0d fills begun, expected C, D and E", what, beat_zero_edges.size() - zero_count));
+    else if (beat_zero_edges[zero_count + 2] <= release_edge[0])
+      fail($sformatf("%s: beat 0 of fill E taken at edge %0d, before the fifth pass over fill C released it at %0d",
+                     what, beat_zero_edges[zero_count + 2], release_edge[0]));
+  endtask
+
+  task automatic test_restart_release();
+    string what;
+    int write_edge;
+    int release_op;
+    int release_read;
+    int voids;
+    int zero_count;
+    int first_word;
+
+    set_mode(1'b0);
+    push_op(op_map_load(13, 1'b0, 0, 0, 0, 0));
+    push_op(op_map_load(14, 1'b0, 0, 0, 0, 0));
+    push_op(op_map_load(14, 1'b1, 0, 0, 0, 0));
+    preload_both(DATA_RANDOM);
+    drain();
+    kept_words.delete();
+    keep_words = 1'b1;
+
+    // three dumps fill the symbol FIFO, and the release behind four NOPs is held before its read
+    what = "release held by a full FIFO";
+    new_fills();
+    sym_ready_pct = 0;
+    core_cycles(2);
+    for (int i = 0; i < 3; i++)
+      push_op(op_despread(13, 0, 14, 0, 1'b1, 1'b1, 1'b0, i, 0, 1'b0, 1'b0, 1'b0, 0, $urandom));
+    for (int i = 0; i < 4; i++)
+      push_op(op_nop(1'b1));
+    push_op(op_despread(13, 0, 14, 0, 1'b0, 1'b0, 1'b0, 0, 0, 1'b0, 1'b1, 1'b0, 0, $urandom));
+    wait_ops_sent();
+    core_cycles(20);
+    release_op = ops_accepted - 1;
+    release_read = release_edge[0];
+    voids = void_release_reads;
+    zero_count = beat_zero_edges.size();
+
+    // RESTART during the stall, then fill C begins before the held release reads
+    write_restart(0, write_edge);
+    send_fill(0, 0, 64);
+    while (beat_zero_edges.size() == zero_count)
+      @(posedge core_clk);
+    core_cycles(4);
+    sym_ready_pct = 100;
+    drain();
+    wait_beats_written();
+    if (restart_edge != write_edge + 3)
+      fail($sformatf("bench: %s, RESTART written at edge %0d acted at %0d", what, write_edge, restart_edge));
+    if (release_edge[0] != release_read || void_release_reads != voids + 1)
+      fail($sformatf("bench: %s, the release was not read after the RESTART", what));
+    else if (void_release_edge <= beat_zero_edges[zero_count])
+      fail($sformatf("bench: %s, release read at edge %0d, beat 0 of fill C at %0d", what, void_release_edge,
+                     beat_zero_edges[zero_count]));
+    $display("%s: op %0d taken at edge %0d, RESTART written at %0d, fill C from edge %0d, release read at %0d",
+             what, release_op, accept_edges[release_op], write_edge, beat_zero_edges[zero_count], void_release_edge);
+    check_status($sformatf("%s, taken before a RESTART and read during fill C", what));
+
+    first_word = kept_words.size();
+    send_fill(0, 64, 192);
+    send_fill(1, 0, 256);
+    send_fill(2, 0, 256);
+    push_passes();
+    drain();
+    wait_beats_written();
+    check_passes(what, first_word, zero_count);
+
+    // fills in place and the source offering fill C, with the release taken two edges after the write or at
+    // the edge at which the RESTART acts
+    for (int delay = 2; delay <= 3; delay++) begin
+      what = $sformatf("release taken at W+%0d", delay);
+      new_fills();
+      send_fill(0, 0, 32);
+      core_cycles(8);
+      voids = void_release_reads;
+      zero_count = beat_zero_edges.size();
+      release_op = ops_accepted;
+      write_restart(delay, write_edge);
+      drain();
+      wait_beats_written();
+      if (ops_accepted != release_op + 1 || accept_edges[release_op] != write_edge + delay)
+        fail($sformatf("bench: %s, RESTART written at edge %0d, release taken at %0d", what, write_edge,
+                       accept_edges[release_op]));
+      if (restart_edge != write_edge + 3)
+        fail($sformatf("bench: %s, RESTART written at edge %0d acted at %0d", what, write_edge, restart_edge));
+      if (beat_zero_edges.size() != zero_count + 1 || void_release_reads != voids + 1)
+        fail($sformatf("bench: %s, %0d fills begun and %0d void releases read after the RESTART", what,
+                       beat_zero_edges.size() - zero_count, void_release_reads - voids));
+      else if (void_release_edge <= beat_zero_edges[zero_count])
+        fail($sformatf("bench: %s, release read at edge %0d, beat 0 of fill C at %0d", what, void_release_edge,
+                       beat_zero_edges[zero_count]));
+      $display("%s: RESTART written at edge %0d, fill C from edge %0d, release read at %0d", what, write_edge,
+               beat_zero_edges[zero_count], void_release_edge);
+      check_status($sformatf("%s, read during fill C", what));
+
+      first_word = kept_words.size();
+      send_fill(0, 32, 224);
+      send_fill(1, 0, 256);
+      send_fill(2, 0, 256);
+      push_passes();
+      drain();
+      wait_beats_written();
+      check_passes(what, first_word, zero_count);
+    end
+
+    keep_words = 1'b0;
+    check_status("fills E and D in place after the RESTARTs");
+    report_stalls();
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -2382,6 +2603,7 @@ module zvrf_tb;
       "reset_core_command": test_reset_core_command();
       "wait_refill": test_wait_refill();
       "wait_release": test_wait_release();
+      "restart_release": test_restart_release();
       default: fail($sformatf("unknown test '%s'", name));
     endcase
   endtask
