@@ -537,4 +537,4 @@ Its runs are short, so that mutants and gate-level runs fit in CI.
      - ``RESTART`` written two ``core_clk`` cycles before a core reset, which must be dropped
    * - ``wait_refill``, ``wait_release``, ``restart_release`` (one run)
      - Ping-pong with the sample source paused at a half boundary, each symbol the despread of the fill waited for; releases in flight, an op that releases the half it waits for, and waits at the edges of beat 0 and of the filled bit.
-       Releases taken at or before the edge at which a ``RESTART`` acts, one held by a full FIFO and two read without a stall, must release no fill. Five passes over the next fill of half 0 each give its despread, and the fill after it waits for the release read of the fifth pass
+       Releases taken at or before the edge at which a ``RESTART`` acts, one for each half held by a full FIFO and two read without a stall, must release no fill. Five passes over the next fill of half 0 each give its despread, and the fill after it waits for the release read of the fifth pass

@@ -2485,7 +2485,7 @@ module zvrf_tb;
     string what;
     int write_edge;
     int release_op;
-    int release_read;
+    int release_reads [2];
     int voids;
     int zero_count;
     int first_word;
@@ -2499,8 +2499,9 @@ module zvrf_tb;
     kept_words.delete();
     keep_words = 1'b1;
 
-    // three dumps fill the symbol FIFO, and the release behind four NOPs is held before its read
-    what = "release held by a full FIFO";
+    // three dumps fill the symbol FIFO, and releases of fills B and A behind four NOPs are held before their reads.
+    // the release of half 0 comes second, so a RESTART that voided only one release would let it count.
+    what = "releases held by a full FIFO";
     new_fills();
     sym_ready_pct = 0;
     core_cycles(2);
@@ -2508,15 +2509,16 @@ module zvrf_tb;
       push_op(op_despread(13, 0, 14, 0, 1'b1, 1'b1, 1'b0, i, 0, 1'b0, 1'b0, 1'b0, 0, $urandom));
     for (int i = 0; i < 4; i++)
       push_op(op_nop(1'b1));
-    push_op(op_despread(13, 0, 14, 0, 1'b0, 1'b0, 1'b0, 0, 0, 1'b0, 1'b1, 1'b0, 0, $urandom));
+    for (int half = 1; half >= 0; half--)
+      push_op(op_despread(13, 0, 14, half, 1'b0, 1'b0, 1'b0, 0, 0, 1'b0, 1'b1, 1'b0, 0, $urandom));
     wait_ops_sent();
     core_cycles(20);
     release_op = ops_accepted - 1;
-    release_read = release_edge[0];
+    release_reads = release_edge;
     voids = void_release_reads;
     zero_count = beat_zero_edges.size();
 
-    // RESTART during the stall, then fill C begins before the held release reads
+    // RESTART during the stall, then fill C begins before the held releases read
     write_restart(0, write_edge);
     send_fill(0, 0, 64);
     while (beat_zero_edges.size() == zero_count)
@@ -2527,12 +2529,12 @@ module zvrf_tb;
     wait_beats_written();
     if (restart_edge != write_edge + 3)
       fail($sformatf("bench: %s, RESTART written at edge %0d acted at %0d", what, write_edge, restart_edge));
-    if (release_edge[0] != release_read || void_release_reads != voids + 1)
-      fail($sformatf("bench: %s, the release was not read after the RESTART", what));
+    if (release_edge != release_reads || void_release_reads != voids + 2)
+      fail($sformatf("bench: %s, the releases were not read after the RESTART", what));
     else if (void_release_edge <= beat_zero_edges[zero_count])
       fail($sformatf("bench: %s, release read at edge %0d, beat 0 of fill C at %0d", what, void_release_edge,
                      beat_zero_edges[zero_count]));
-    $display("%s: op %0d taken at edge %0d, RESTART written at %0d, fill C from edge %0d, release read at %0d",
+    $display("%s: op %0d taken at edge %0d, RESTART written at %0d, fill C from edge %0d, read at %0d",
              what, release_op, accept_edges[release_op], write_edge, beat_zero_edges[zero_count], void_release_edge);
     check_status($sformatf("%s, taken before a RESTART and read during fill C", what));
 
