@@ -44,3 +44,8 @@ reason = "the block answers only OKAY and SLVERR, whose low bits are both 0"
 patch = "tests/cases/wait_on_released_fill.patch"
 build = "make rtl"
 fails = "bench:run/test=wait_refill,wait_release,restart_release"
+
+[[fault]]
+patch = "tests/cases/restart_release_counted.patch"
+build = "make rtl"
+fails = "bench:run/test=wait_refill,wait_release,restart_release"
