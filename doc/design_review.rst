@@ -35,8 +35,8 @@ Sign-off results on the final layout are those of run ``final-10`` (commit ``b47
    * - DR4
      - The sample writer and the ops are not coupled: with back-pressure the writer runs into the half still being read, and with sample gaps the ops read stale rows.
      - serious
-     - Each half has a filled bit and a released bit. The writer does not enter a half that is not released. An op with ``wait_next`` holds the next op at the op port until the named half holds a fill that no op taken so far has released (see R1). The op port counts a fill as released from the acceptance of a ``DESPREAD`` with ``release`` for its half, because the filled bit stays set until beat 0 of the next fill and the release read comes later (ECO patch of eco/, on the frozen RTL).
-     - Bench run ``halves``, with sample gaps and symbol back-pressure. It fails on "smp_tready is 1 although half N is not released", "beat 0 accepted into half N, which is not released", "op_ready is 1 while the op port waits for half N to be filled" and an op that reads a row never written. Bench run ``test=wait_refill,wait_release``: ping-pong over both halves with the sample source paused 2000 cycles at a half boundary, every symbol word compared with the despread of the fill that was waited for, and releases in flight, an op that releases the half it waits for, and waits taken at the edge of beat 0 and of the filled bit. On the frozen RTL it fails with "core cycle 608: op_ready is 1 while the op port waits for half 0 to be filled", and sign-off check ``faults`` plants that behaviour (tests/cases/wait_on_released_fill.patch) and sees the run fail.
+     - Each half has a filled bit and a released bit. The writer does not enter a half that is not released. An op with ``wait_next`` holds the next op at the op port until the named half holds a fill that no op taken so far has released (see R1). The op port counts a fill as released from the acceptance of a ``DESPREAD`` with ``release`` for its half, because the filled bit stays set until beat 0 of the next fill and the release read comes later (first ECO patch of eco/, on the frozen RTL). A release accepted at or before the edge at which a ``RESTART`` acts releases no fill, because its read can come after beat 0 of the next fill of its half (second ECO patch).
+     - Bench run ``halves``, with sample gaps and symbol back-pressure. It fails on "smp_tready is 1 although half N is not released", "beat 0 accepted into half N, which is not released", "op_ready is 1 while the op port waits for half N to be filled" and an op that reads a row never written. Bench run ``test=wait_refill,wait_release,restart_release``: ping-pong over both halves with the sample source paused 2000 cycles at a half boundary, every symbol word compared with the despread of the fill that was waited for, and releases in flight, an op that releases the half it waits for, and waits taken at the edge of beat 0 and of the filled bit. On the frozen RTL it fails with "core cycle 608: op_ready is 1 while the op port waits for half 0 to be filled", and sign-off check ``faults`` plants that behaviour (tests/cases/wait_on_released_fill.patch) and sees the run fail. Test ``restart_release`` in the same run holds releases of both halves across a ``RESTART`` with a full symbol FIFO, and takes a release two edges before and at the edge at which a ``RESTART`` acts without a stall. Every symbol word of five passes over the next fill must be its despread, and its successor must wait for the fifth pass's release read. With the first patch alone it fails with "core cycle 5606: releases held by a full FIFO, taken before a RESTART and read during fill C: STATUS 0000400c, expected 00004008", and ``faults`` plants that behaviour (tests/cases/restart_release_counted.patch).
    * - DR5
      - A command toggle fires again after a reset of one domain alone.
      - serious
