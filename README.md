@@ -16,6 +16,9 @@ band.
 
 ## Results
 
+**The design's RTL now carries ECO 2, whose layout is not signed off.** The figures below are those of the last signed-off
+layout, which has ECO 1 alone.
+
 **ECO 1 layout: run `final-13`, `SIGNOFF PASS`** (signoff 1.6d), 29 checks passed and five not applicable (frozen, antenna, rebuilt, levels, record), with every own check and the views check passing. The RTL is release 1.0's, frozen at
 commit `fa77da1`, with the patch eco/01_wait_unreleased_fill.patch, which make applies to a copy (build/rtl); the
 layout is a new run of the flow of release 1.0 on that RTL, with `scan_en` timed at sign-off in the `shift` mode.
@@ -63,11 +66,16 @@ Closed:
 - The specification, the interface, the design review (every finding names the test or run that covers it) and the
   integration notes for the SoC team.
 - RTL of every unit, the Python reference model and the self-checking testbench; every bench run passes on the
-  design's RTL and on the synthesized and final netlists.
+  design's RTL, and passed on the synthesized and final netlists of the ECO 1 layout.
 - ECO 1, the wait on a released fill: a `wait_next` passes only on a fill that no op taken before it, nor the waiting
-  op itself, has released. Bench run `test=wait_refill,wait_release` fails on the frozen RTL ("op_ready is 1 while
+  op itself, has released. Bench run `test=wait_refill,wait_release` (now with `restart_release`) fails on the frozen RTL ("op_ready is 1 while
   the op port waits for half 0 to be filled") and passes on the design's RTL, and sign-off's `faults` check plants the
   old wait and sees the run fail. The reference model reads rows without any wait, so it holds nothing to mend.
+- ECO 2, releases voided by `RESTART`: a `DESPREAD` with `release` accepted at or before the edge at which a
+  `RESTART` acts releases no fill, whatever its read meets (eco/02_restart_voids_releases.patch). Test
+  `restart_release`, in bench run `test=wait_refill,wait_release,restart_release`, fails with the first patch alone
+  ("releases held by a full FIFO, taken before a RESTART and read during fill C") and passes with both, and sign-off's
+  `faults` check plants the old count (tests/cases/restart_release_counted.patch) and sees the run fail.
 - `scan_en` timed at sign-off: the `shift` constraints leave it free, so setup and hold from `scan_en` to the
   scan-enable pins of the 13,525 flops, the 187 clock gates and the eight SRAM chip enables are judged at SS and FF on
   the final extraction, with 4.0 ns outside the block (40% of the shift period). Sign-off's worst setup in `shift` is +4.780 ns, from `scan_en`.
@@ -77,6 +85,8 @@ Closed:
   fail on its bad inputs in tests/cases/.
 
 Open:
+- **The layout of ECO 2 is not signed off.** A new run of the flow on the RTL with both patches (`final-14`) had not
+  finished when this README was written; until it is signed off, the figures above describe the ECO 1 layout.
 - The requirements' estimate of about 50,000 placed cells is not met: the layout has 105,361. The locked planned
   size `cells` (100,000) differs from the specification's planned 106,000 placed cells; sign-off's size check
   counts the synthesized cells against 1.5 times it and passes.
