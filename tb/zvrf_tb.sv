@@ -77,6 +77,7 @@ module zvrf_tb;
   real period_ns = 1.0;
 
   task automatic finish_run();
+    report_latency();
     $display("longest hold %0d stall cycles, %0d up to a bank-conflict stall (bound %0d)", longest_hold,
              longest_conflict_hold, stall_bound);
     $display("held cycles %0d, of which op_ready showed %0d", held_cycles, port_held_cycles);
@@ -353,6 +354,7 @@ module zvrf_tb;
   int fifo_stalls [$];
   int fifo_ahead [$];
   int fifo_push [$];
+  int fifo_engine [$];
   bit out_valid = 1'b0;
   logic [255:0] out_data = '0;
   bit out_last = 1'b0;
@@ -375,6 +377,12 @@ module zvrf_tb;
   int stat_longest_stall_run = 0;
   int stat_latency_checks = 0;
   int stat_words = 0;
+  int stat_unstalled_words = 0;
+  int stat_unstalled_min = 0;
+  int stat_unstalled_max = 0;
+  int stat_engine_words [4] = '{4{0}};
+  int stat_engine_min [4] = '{4{0}};
+  int stat_engine_max [4] = '{4{0}};
   int stall_bound = 1;
   int hold_length = 0;
   int longest_hold = 0;
@@ -433,6 +441,7 @@ module zvrf_tb;
     fifo_stalls.delete();
     fifo_ahead.delete();
     fifo_push.delete();
+    fifo_engine.delete();
     out_valid = 1'b0;
     for (int m = 0; m < 16; m++)
       for (int k = 0; k < 8; k++)
@@ -662,6 +671,7 @@ module zvrf_tb;
       fifo_issue.push_back(rec_issue[slot]);
       fifo_stalls.push_back(rec_stalls[slot]);
       fifo_push.push_back(t);
+      fifo_engine.push_back(count == 4 ? k : -1);
       if (expect_from_file) begin
         logic [263:0] expected;
         if (expected_words.size() == 0) begin
@@ -680,8 +690,17 @@ module zvrf_tb;
       fail("bench: symbol FIFO model holds more than 8 words");
   endtask
 
+  function automatic void widen(inout int words, inout int low, inout int high, input int value);
+    if (words == 0 || value < low)
+      low = value;
+    if (words == 0 || value > high)
+      high = value;
+    words++;
+  endfunction
+
   task automatic pop_word(input int t);
     int latency;
+    int engine;
     out_valid = 1'b1;
     out_data = fifo_data.pop_front();
     out_last = fifo_last.pop_front();
@@ -693,11 +712,20 @@ module zvrf_tb;
       stat_latency_checks++;
       if (t - fifo_issue[0] != latency)
         fail($sformatf("bench: word latency %0d, rule gives %0d", t - fifo_issue[0], latency));
+
+      // words without stalls, dump words also per engine
+      if (fifo_stalls[0] == 0 && fifo_ahead[0] == 0) begin
+        widen(stat_unstalled_words, stat_unstalled_min, stat_unstalled_max, t - fifo_issue[0]);
+        engine = fifo_engine[0];
+        if (engine >= 0)
+          widen(stat_engine_words[engine], stat_engine_min[engine], stat_engine_max[engine], t - fifo_issue[0]);
+      end
     end
     void'(fifo_issue.pop_front());
     void'(fifo_stalls.pop_front());
     void'(fifo_ahead.pop_front());
     void'(fifo_push.pop_front());
+    void'(fifo_engine.pop_front());
   endtask
 
   function automatic logic [7:0] writer_bank_next(input int t, input logic [7:0] writeback_now, input logic [7:0] held_now);
@@ -1472,6 +1500,31 @@ module zvrf_tb;
              stat_conflict_stalls, stat_fifo_stalls, stat_longest_stall_run, stat_held_reads);
     $display("symbol words %0d, latency checks %0d, ops %0d, beats %0d", stat_words, stat_latency_checks,
              ops_accepted, beats_accepted);
+  endtask
+
+  function automatic string word_count(input int words);
+    if (words == 1)
+      return "1 word";
+    return $sformatf("%0d words", words);
+  endfunction
+
+  task automatic report_latency();
+    string line;
+    line = {"latency without stalls: ", word_count(stat_unstalled_words)};
+    if (stat_unstalled_words > 0)
+      line = {line, $sformatf(", %0d to %0d cycles from issue to sym_tvalid", stat_unstalled_min, stat_unstalled_max)};
+    $display("%s", line);
+
+    line = "latency without stalls per engine:";
+    for (int e = 0; e < 4; e++) begin
+      line = {line, $sformatf(" engine %0d (%s", e, word_count(stat_engine_words[e]))};
+      if (stat_engine_words[e] > 0)
+        line = {line, $sformatf(", %0d to %0d cycles", stat_engine_min[e], stat_engine_max[e])};
+      line = {line, ")"};
+      if (e < 3)
+        line = {line, ","};
+    end
+    $display("%s", line);
   endtask
 
   // runs
