@@ -713,13 +713,15 @@ module zvrf_tb;
       if (t - fifo_issue[0] != latency)
         fail($sformatf("bench: word latency %0d, rule gives %0d", t - fifo_issue[0], latency));
 
-      // words without stalls, dump words also per engine
-      if (fifo_stalls[0] == 0 && fifo_ahead[0] == 0) begin
+      // words without stalls
+      if (fifo_stalls[0] == 0 && fifo_ahead[0] == 0)
         widen(stat_unstalled_words, stat_unstalled_min, stat_unstalled_max, t - fifo_issue[0]);
-        engine = fifo_engine[0];
-        if (engine >= 0)
-          widen(stat_engine_words[engine], stat_engine_min[engine], stat_engine_max[engine], t - fifo_issue[0]);
-      end
+
+      // dump words with only their own dump ahead
+      engine = fifo_engine[0];
+      if (engine >= 0 && fifo_stalls[0] == 0 && fifo_ahead[0] == engine)
+        widen(stat_engine_words[engine], stat_engine_min[engine], stat_engine_max[engine],
+              t - fifo_issue[0] - fifo_ahead[0]);
     end
     void'(fifo_issue.pop_front());
     void'(fifo_stalls.pop_front());
@@ -1515,7 +1517,7 @@ module zvrf_tb;
       line = {line, $sformatf(", %0d to %0d cycles from issue to sym_tvalid", stat_unstalled_min, stat_unstalled_max)};
     $display("%s", line);
 
-    line = "latency without stalls per engine:";
+    line = "latency without stalls per engine, less the words of its own dump ahead:";
     for (int e = 0; e < 4; e++) begin
       line = {line, $sformatf(" engine %0d (%s", e, word_count(stat_engine_words[e]))};
       if (stat_engine_words[e] > 0)
