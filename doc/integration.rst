@@ -2,8 +2,8 @@ Zinnia-VRF integration notes
 ============================
 
 ``zinnia_vrf`` is delivered as a flat hard macro. Every view below comes from ``make views`` on the final layout and
-is written to ``build/views/``. Figures in this document are those of run ``final-13``, the signed-off layout of
-ECO 1 (the frozen RTL with the ECO's patch), unless another run is named.
+is written to ``build/views/``. Figures in this document are those of run ``final-14``, the signed-off layout of
+ECO 2 (the frozen RTL with both ECO patches), unless another run is named.
 
 Views
 -----
@@ -34,7 +34,7 @@ Views
      - ``write_sdc``, as OpenSTA resolved them on the routed clock tree with the SPEF read first
 
 ``make views-check`` reads the views back in OpenROAD, OpenSTA, Yosys and KLayout. It passed all 38 of its checks on
-the views of ``final-13``, and each of its five bad cases failed its own check.
+the views of ``final-14``, and each of its five bad cases failed its own check.
 
 Placement
 ---------
@@ -80,20 +80,20 @@ the two pins at the top therefore adds directly to those paths.
      - Corner
      - Insertion delay, range and mean
      - Spread between registers
-   * - ``core_clk``, 13,450 registers
+   * - ``core_clk``, 13,456 registers
      - SS / TT / FF
-     - 332.9 to 427.1 ps, mean 384.6 ps / 254.4 to 323.9 ps, mean 296.5 ps / 212.1 to 273.7 ps, mean 248.2 ps
-     - 94.2 / 69.5 / 61.6 ps
+     - 332.1 to 430.9 ps, mean 380.7 ps / 251.4 to 325.0 ps, mean 290.6 ps / 207.6 to 266.8 ps, mean 241.1 ps
+     - 98.9 / 73.6 / 59.2 ps
    * - ``core_clk``, 8 SRAMs
      - SS / TT / FF
-     - 213.7 to 255.6 ps / 170.5 to 197.7 ps / 145.6 to 164.9 ps
+     - 187.5 to 245.7 ps / 157.4 to 191.8 ps / 132.9 to 161.7 ps
      - (lead their registers by design)
    * - ``cfg_clk``, 75 registers
      - SS / TT / FF
-     - 403.3 to 406.3 ps, mean 404.5 ps / 293.2 to 296.2 ps, mean 294.4 ps / 228.0 to 231.1 ps, mean 229.3 ps
-     - 3.0 / 3.0 / 3.1 ps
+     - 405.1 to 407.0 ps, mean 406.0 ps / 294.7 to 296.5 ps, mean 295.5 ps / 229.2 to 231.2 ps, mean 230.2 ps
+     - 1.9 / 1.9 / 1.9 ps
 
-``scripts/clock_insertion.tcl`` gave these figures on the final database and SPEF of run ``final-13``, one corner a
+``scripts/clock_insertion.tcl`` gave these figures on the final database and SPEF of run ``final-14``, one corner a
 session, with the ``func`` constraints and their derates. Each pin's insertion delay is midway between its early and
 its late arrival, as the port budgets count it, and the spread is the range over the registers of a clock. It is a
 report, not a check; it stops on a missing input or an unknown corner.
@@ -134,13 +134,13 @@ In the ``shift`` mode both clocks run at 10 ns and every port has 4.0 ns outside
 ``scan_en`` is held at 0 in ``func``, so its budget is that of ``shift``: sign-off times setup and hold from
 ``scan_en`` to the scan-enable pins of the flops, the test enables of the clock gates and the chip-enable gating of
 the SRAM wrappers at SS and FF on the final extraction, with at most 4.0 ns and at least 0 outside the block.
-On the final database and SPEF, scripts/scan_en_timing.tcl gives setup of +4,783.8 ps and hold of +11.5 ps at SS, and
-+5,222.1 ps and +30.9 ps at FF, each at least, over the 13,525 flops, 187 clock gates and 8 SRAM chip enables that
-``scan_en`` reaches. The worst hold is at the scan-enable pin of the first ``cfg_clk`` reset register.
+On the final database and SPEF, scripts/scan_en_timing.tcl gives setup of +4,800.5 ps and hold of +27.5 ps at SS, and
++5,223.0 ps and +32.3 ps at FF, each at least, over the 13,531 flops, 187 clock gates and 8 SRAM chip enables that
+``scan_en`` reaches. The worst hold is at the scan-enable pin of bit 0 of the AXI4-Lite read data register.
 
 ``sym_tready``, ``axil_bready`` and ``axil_rready`` drive the load enable of their output register directly, so the
 top must not register them on the way in. Inputs are modelled as driven by ``BUFx2_ASAP7_75t_R`` and outputs
-loaded with 10 fF. The latest clock-to-output arc is 652.8 ps in the SS model and 407.9 ps in the FF model (``make views-check``).
+loaded with 10 fF. The latest clock-to-output arc is 640.2 ps in the SS model and 390.4 ps in the FF model (``make views-check``).
 
 Hold margin
 -----------
@@ -156,14 +156,14 @@ than with the block alone.
      - Worst hold, ``func`` and ``shift``
      - Path
    * - SS
-     - +17.7 ps
-     - SRAM read data ``rd_out[28]`` of the odd bank of tile 2 to its read hold register
+     - +12.5 ps
+     - SRAM read data ``rd_out[19]`` of the odd bank of tile 1 to its read hold register
    * - TT
-     - +14.0 ps
-     - sample register ``beat_word[117]`` of tile 0 to the scan input of ``beat_word[120]`` in tile 1
+     - +18.0 ps
+     - sample writer register ``second_data[137]`` to the scan input of ``sample[144]`` in the engine of tile 0
    * - FF
-     - +11.2 ps
-     - the same scan link as at TT
+     - +10.1 ps
+     - symbol output register ``sym_tdata[230]`` to the scan input of FIFO entry 7, bit 107
 
 Derates
 -------
@@ -182,10 +182,10 @@ since in OpenSTA the uncertainty set on a pin replaces that of its clock. The to
 it reads::
 
    set_timing_derate -late -cell_delay 1.07 [get_lib_cells zinnia_vrf_ss/zinnia_vrf]
-   set_timing_derate -early -cell_delay 0.81 [get_lib_cells zinnia_vrf_ss/zinnia_vrf]
+   set_timing_derate -early -cell_delay 0.76 [get_lib_cells zinnia_vrf_ss/zinnia_vrf]
 
    set_timing_derate -late -cell_delay 1.07 [get_lib_cells zinnia_vrf_ff/zinnia_vrf]
-   set_timing_derate -early -cell_delay 0.81 [get_lib_cells zinnia_vrf_ff/zinnia_vrf]
+   set_timing_derate -early -cell_delay 0.75 [get_lib_cells zinnia_vrf_ff/zinnia_vrf]
 
 .. list-table::
    :header-rows: 1
@@ -196,40 +196,40 @@ it reads::
      - Added setup uncertainty at FF
      - Added hold uncertainty at FF
    * - ``core_clk``
-     - 37 ps
-     - 29 ps
-     - 25 ps
-     - 22 ps
-   * - ``cfg_clk``
-     - 41 ps
-     - 32 ps
+     - 35 ps
+     - 36 ps
      - 23 ps
-     - 17 ps
+     - 29 ps
+   * - ``cfg_clk``
+     - 42 ps
+     - 34 ps
+     - 23 ps
+     - 19 ps
 
 For example, a top with 30 ps of setup uncertainty on ``core_clk`` writes
-``set_clock_uncertainty -setup 67 [get_pins <instance>/core_clk]`` when it reads the SS model.
+``set_clock_uncertainty -setup 65 [get_pins <instance>/core_clk]`` when it reads the SS model.
 
 Each value covers every port of the block. The factors are the extreme ratios of the block timed flat with its
 derates to the model, rounded outwards to 0.01, and the uncertainties are the largest shortfall of the model against
 the same flat timing over the inputs of each clock, rounded up to 1 ps.
 
-The late factor is above 5% because the models run up to 8.5 ps faster than the block timed flat without derates
-(``sym_tvalid`` at SS, ``sym_tdata[220]`` 5.2 ps at FF). Part of this comes from the ideal edge at ``core_clk``, where
+The late factor is above 5% because the models run up to 9.3 ps faster than the block timed flat without derates
+(``sym_tvalid`` at SS, 6.0 ps at FF). Part of this comes from the ideal edge at ``core_clk``, where
 the hand-off constraints drive the clock port through ``BUFx2_ASAP7_75t_R``, and part from the port nets of the
 upper ``sym_tdata`` bits and ``sym_tvalid``, which the models give as a pin capacitance. The early factor is set by
-``sym_tvalid``, whose earliest path in the block timed flat without derates is 91.8 ps shorter at SS, and 57.1 ps at
-FF, than its single arc. Even on an output of one register, such as ``sym_tdata[0]``, the flat early analysis reads 5%
-below the arc. The hold uncertainty on ``core_clk`` is set by ``sym_tready``, whose hold arc is already 6.3 ps (SS)
-and 8.4 ps (FF) short of the block timed flat without derates.
+``sym_tvalid``, whose earliest path in the block timed flat without derates is 125.7 ps shorter at SS, and 78.8 ps at
+FF, than its single arc. Even on an output of one register, such as ``sym_tdata[0]``, the flat early analysis reads 4
+to 5% below the arc. The hold uncertainty on ``core_clk`` is set by ``sym_tready``, whose hold arc is already 13.1 ps
+(SS) and 15.2 ps (FF) short of the block timed flat without derates.
 
 No path runs between a port and an SRAM at either corner, so no arc of the models contains an SRAM delay and the
 top needs no SRAM derate. SRAM paths are timed only inside the block, and every figure through an SRAM is an
 estimate.
 
-The table gives one output and one input of run ``final-13``, the signed-off layout, on its views. Each figure counts from the clock at the block's clock port, after the port driver of the
+The table gives one output and one input of run ``final-14``, the signed-off layout, on its views. Each figure counts from the clock at the block's clock port, after the port driver of the
 hand-off constraints, so it includes the clock insertion inside the block as the models' arcs do. Setup and hold
 are the requirements at the input pin against the clock edge at ``core_clk``, without the block's clock
-uncertainty. The model agrees with the block timed flat without derates to within 3.6 ps on the late, setup and
+uncertainty. The model agrees with the block timed flat without derates to within 3.5 ps on the late, setup and
 hold figures, and so holds none of the block's derates.
 
 .. list-table::
@@ -243,52 +243,52 @@ hold figures, and so holds none of the block's derates.
      - Model with the top derate
    * - Clock to ``sym_tdata[0]``, late
      - SS
-     - 518.6 ps
-     - 493.9 ps
-     - 490.3 ps
-     - 524.7 ps
+     - 518.7 ps
+     - 494.0 ps
+     - 490.5 ps
+     - 524.9 ps
    * - Clock to ``sym_tdata[0]``, early
      - SS
-     - 439.3 ps
-     - 462.4 ps
-     - 485.4 ps
-     - 393.2 ps
+     - 441.0 ps
+     - 464.2 ps
+     - 485.6 ps
+     - 369.0 ps
    * - Setup at ``op_data[0]``
      - SS
-     - -166.4 ps
-     - -190.4 ps
-     - -189.0 ps
-     - -152.0 ps
+     - -148.5 ps
+     - -172.3 ps
+     - -171.8 ps
+     - -136.8 ps
    * - Hold at ``op_data[0]``
      - SS
-     - 296.9 ps
-     - 274.3 ps
-     - 274.0 ps
-     - 303.0 ps
+     - 271.6 ps
+     - 248.9 ps
+     - 251.0 ps
+     - 287.0 ps
    * - Clock to ``sym_tdata[0]``, late
      - FF
-     - 317.2 ps
-     - 302.1 ps
-     - 303.5 ps
-     - 324.7 ps
+     - 306.6 ps
+     - 292.0 ps
+     - 293.5 ps
+     - 314.1 ps
    * - Clock to ``sym_tdata[0]``, early
      - FF
-     - 274.0 ps
-     - 288.4 ps
-     - 303.5 ps
-     - 245.8 ps
+     - 265.5 ps
+     - 279.5 ps
+     - 293.3 ps
+     - 220.0 ps
    * - Setup at ``op_data[0]``
      - FF
-     - -118.7 ps
-     - -132.8 ps
-     - -135.5 ps
-     - -110.5 ps
+     - -109.9 ps
+     - -123.8 ps
+     - -126.3 ps
+     - -103.3 ps
    * - Hold at ``op_data[0]``
      - FF
-     - 189.0 ps
-     - 175.3 ps
-     - 178.1 ps
-     - 200.1 ps
+     - 177.3 ps
+     - 163.6 ps
+     - 166.3 ps
+     - 195.3 ps
 
 ``scripts/model_derate.tcl`` generated the table and the values above from the views, run as
 ``sta -no_init -exit scripts/model_derate.tcl`` with ``DERATE_VIEWS`` and ``DERATE_WORK`` set. It times each corner
@@ -298,12 +298,12 @@ under a top of its own.
 Power
 -----
 
-The supply pins are ``VDD`` and ``VSS``, twelve M9 straps each. The block draws 86.92 mW at TT on the bench's
-sustained workload, 51.95 mW of it in the SRAMs by their typical Liberty. The drop analysis takes each SRAM at the
+The supply pins are ``VDD`` and ``VSS``, twelve M9 straps each. The block draws 87.03 mW at TT on the bench's
+sustained workload, 51.99 mW of it in the SRAMs by their typical Liberty. The drop analysis takes each SRAM at the
 power that Zinnia-VRF specification, section Power grid and layers, gives. With ideal supplies on the twelve straps
-of each rail, the block's own static drop is 1.43% on ``VDD`` (10.0 mV) and 1.31% on ``VSS`` (9.2 mV).
-The specification's limit of 3% a rail is shared between the levels, so the top's grid has 1.57% on ``VDD`` and
-1.69% on ``VSS`` to the block's pins.
+of each rail, the block's own static drop is 1.37% on ``VDD`` (9.6 mV) and 1.27% on ``VSS`` (8.9 mV).
+The specification's limit of 3% a rail is shared between the levels, so the top's grid has 1.63% on ``VDD`` and
+1.73% on ``VSS`` to the block's pins.
 
 Resets
 ------
@@ -342,15 +342,15 @@ The ASAP7 scan flop has an inverted output only, so a chain with an odd number o
      - Inverted
    * - 0 to 13
      - ``core_clk``
-     - 897
-     - yes
+     - 898
+     - no
    * - 14
      - ``core_clk``
-     - 892
+     - 884
      - no
    * - 15
      - ``cfg_clk``
      - 75
      - yes
 
-The chain lengths are those of the scan shift simulation of ``make signoff`` on the final netlist of run ``final-13``.
+The chain lengths are those of the scan shift simulation of ``make signoff`` on the final netlist of run ``final-14``.

@@ -451,17 +451,17 @@ are not counted.
      -
      - 120,109
      - 13,534
-   * - Total of the flat synthesis (run ``final-13``)
+   * - Total of the flat synthesis (run ``final-14``)
      -
      -
-     - 90,592
-     - 13,525
+     - 90,162
+     - 13,531
 
-The hierarchical total is 32% above the flat one, because logic is neither shared nor removed across the ports of a
+The hierarchical total is 33% above the flat one, because logic is neither shared nor removed across the ports of a
 kept module, and the small modules that are instantiated many times (rounding, pair sums, adders) pay this most.
 The table therefore gives the relative size of the units, and the flat figure is the one that the layout starts from.
 
-The flow then adds the cells below. The counts are those of the stage databases of run ``final-13``, counted as the
+The flow then adds the cells below. The counts are those of the stage databases of run ``final-14``, counted as the
 own size check counts placed cells (standard cells and tie cells, without taps, fillers and SRAMs).
 
 .. list-table:: Cells added by the flow
@@ -472,30 +472,30 @@ own size check counts placed cells (standard cells and tie cells, without taps, 
      - Cells after the stage
    * - Synthesis, flat
      -
-     - 90,592
+     - 90,162
    * - Floorplan and placement, buffers removed and inserted
-     - -2
-     - 90,590
+     - -90
+     - 90,072
    * - Clock tree, with the SRAM clock, ``cfg_clk`` balance and port-register buffers
-     - 2,362
-     - 92,952
+     - 2,334
+     - 92,406
    * - Repair after the tree
-     - 6,368
-     - 99,320
+     - 6,678
+     - 99,084
    * - Repair after global route
-     - 2,880
-     - 102,200
+     - 2,683
+     - 101,767
    * - Eco
-     - 3,152
-     - 105,352
+     - 3,475
+     - 105,242
    * - Hold round to 10 ps
-     - 9
-     - 105,361
+     - 1
+     - 105,243
    * - Planned placed count
      -
      - 106,000
 
-The hold round of run ``final-13`` is the signed-off layout, with 105,361 placed cells, 0.6% under the planned count.
+The hold round of run ``final-14`` is the signed-off layout, with 105,243 placed cells, 0.7% under the planned count.
 
 Threshold voltages
 ------------------

@@ -8,7 +8,7 @@ checkout, from 20:45 to 01:03 UTC, and exited 0. The clone was then brought to c
 which changes no stage input, and ``make signoff NUM_CORES=13 SIGNOFF_ARGS=--record`` ran there on the same build
 folder, from 01:04 to 01:42 UTC (exit 0); every stage kept its stamp, so only sign-off, the own checks
 and the views check ran.
-Two helper jobs (bench builds and mutants on 2 cores, a hierarchical synthesis on one) ran beside the stages up to
+Bench builds and mutants on 2 cores and a hierarchical synthesis on one ran beside the stages up to
 the detailed route, and the CI rehearsal (``bash .ci/run``, 7 threads for its placement) beside the eco, so the wall
 times are longer than a quiet machine's.
 
